@@ -66,6 +66,8 @@ The cases use all four lanes:
     long_dataset   one data set of ten records per lane, for a reset or a
                    lane disable in mid-record
     short_dataset  one single-record data set per lane
+    late_end       records whose End of Record lies in a later beat than
+                   their last byte, for delivery one beat at a time
 """
 
 import argparse
@@ -76,8 +78,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from sldc_encoder import DataSetWriter, Prng  # noqa: E402
 from sldc_model import (  # noqa: E402
-    END_RECORD, FILE_MARK, KIND_ABORT, KIND_DSET_END, KIND_FILE_MARK,
-    KIND_RECORD, RESET1, RESET2, SCHEME1, crc_bytes, run_lane,
+    BEAT_BITS, CONTROL_WIDTH, END_RECORD, FILE_MARK, FLUSH_BOUNDARY, KIND_ABORT,
+    KIND_DSET_END, KIND_FILE_MARK, KIND_RECORD, RESET1, RESET2, SCHEME1,
+    copy_token, crc_bytes, encode_token, run_lane,
 )
 
 LANES = 4
@@ -604,6 +607,74 @@ def build_short_data_set():
     return case
 
 
+def tail_width(writer, ending):
+    """Bits from the current position to the start of End of Record."""
+    crc = crc_bytes(writer.intended)
+    if ending == "scheme2":
+        return CONTROL_WIDTH + sum(9 if value == 0xFF else 8 for value in crc)
+    if ending == "copy":
+        return encode_token(copy_token(4, 0))[1]
+    if ending == "flush":
+        crc_end = writer.position + 4 * 9 + CONTROL_WIDTH
+        return -(-crc_end // FLUSH_BOUNDARY) * FLUSH_BOUNDARY - writer.position
+    return 4 * 9
+
+
+def close_late(writer, filler, ending, offset):
+    """Close a record with its End of Record starting offset bits before a beat boundary.
+
+    Scheme 1 literals from filler are added until the tail lands there. The
+    copy ending repeats the last 4 bytes in place of the CRC, so that record
+    fails its CRC check.
+    """
+    writer.use_scheme(1)
+    index = 0
+    while (writer.position + tail_width(writer, ending) + offset) % BEAT_BITS:
+        writer.literal(filler[index % len(filler)])
+        index += 1
+        if index > 4 * BEAT_BITS:
+            raise ValueError("End of Record cannot be placed at offset %d" % offset)
+    if ending == "scheme2":
+        writer.use_scheme(2)
+        writer.data(crc_bytes(writer.intended), "literal")
+    elif ending == "copy":
+        writer.copy(4, distance=4)
+    else:
+        writer.data(crc_bytes(writer.intended), "literal")
+        if ending == "flush":
+            writer.flush()
+    writer.control(END_RECORD)
+    if ending == "file_mark":
+        writer.file_mark()
+
+
+def build_late_end():
+    case = Case("late_end", "records whose End of Record lies in a later beat than their last byte", 8)
+    prng = case.prng
+    content = case.content
+    endings = [("literal", 0), ("literal", 5), ("scheme2", 0), ("flush", 0),
+               ("copy", 0), ("file_mark", 0), ("literal", 12), ("scheme2", 7)]
+    sizes = [3, 20, 9, 30, 6, 15, 40, 1]
+    for lane in range(LANES):
+        writer = DataSetWriter(1 + lane % 2)
+        filler = prng.bytes(16)
+        for index, (ending, offset) in enumerate(endings):
+            writer.data(content.text(sizes[(index + lane) % len(sizes)]))
+            close_late(writer, filler, ending, offset)
+        writer.end_marker()
+        data_set = writer.finish()
+
+        # every End of Record must finish in a later beat than the bytes before it
+        last_bytes = 0
+        for event in data_set.events:
+            if event.kind == "bytes":
+                last_bytes = event.end
+            elif event.kind == "record" and (event.end - 1) // BEAT_BITS <= (last_bytes - 1) // BEAT_BITS:
+                raise ValueError("late_end lane %d: End of Record in the beat of its last byte" % lane)
+        case.lanes[lane].append(data_set)
+    return case
+
+
 BUILDERS = [
     build_workload,
     build_distances,
@@ -612,6 +683,7 @@ BUILDERS = [
     build_filemarks,
     build_long_data_set,
     build_short_data_set,
+    build_late_end,
 ]
 
 
