@@ -50,20 +50,23 @@ export ABC_CLOCK_PERIOD_IN_PS  = 7500
 # Floorplan
 # ------------------------------------------------------------
 
-export FLOORPLAN_UTILIZATION  = 52
-export FLOORPLAN_ASPECT_RATIO = 4
-export FLOORPLAN_CORE_MARGIN  = 6.72 7.56
-export MACRO_PLACE_HALO       = 10.08 7.56
+# Outline fixed at RTL freeze. The floorplan step reports the
+# utilization of the netlist in this core and stops above the bound.
+export DIE_AREA                  = 0 0 4052.16 1013.04
+export CORE_AREA                 = 6.72 7.56 4045.44 1005.48
+export FLOORPLAN_UTILIZATION     = 52
+export FLOORPLAN_MAX_UTILIZATION = 53
+export MACRO_PLACE_HALO          = 10.08 7.56
 
-export REMOVE_ABC_BUFFERS     = 1
-export MIN_ROUTING_LAYER      = Metal2
-export MAX_ROUTING_LAYER      = Metal5
+export REMOVE_ABC_BUFFERS        = 1
+export MIN_ROUTING_LAYER         = Metal2
+export MAX_ROUTING_LAYER         = Metal5
 
-export PRE_FLOORPLAN_TCL      = $(PROJECT_DIR)/flow/floorplan.tcl
-export MAKE_TRACKS            = $(PROJECT_DIR)/flow/tracks.tcl
-export FOOTPRINT_TCL          = $(PROJECT_DIR)/flow/pins.tcl
-export MACRO_PLACEMENT_TCL    = $(PROJECT_DIR)/flow/macros.tcl
-export PDN_TCL                = $(PROJECT_DIR)/flow/pdn.tcl
+export PRE_FLOORPLAN_TCL         = $(PROJECT_DIR)/flow/floorplan.tcl
+export MAKE_TRACKS               = $(PROJECT_DIR)/flow/tracks.tcl
+export FOOTPRINT_TCL             = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL       = $(PROJECT_DIR)/flow/macros.tcl
+export PDN_TCL                   = $(PROJECT_DIR)/flow/pdn.tcl
 
 # ------------------------------------------------------------
 # Placement
@@ -74,9 +77,10 @@ export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 
 # The scan flops are stitched by location once they are placed, and the
-# chain order is kept for the shift check.
+# chain order is kept beside the work folder for the shift check. Every
+# port buffer then moves next to its pin, ahead of repair.
 export POST_GLOBAL_PLACE_TCL   = $(PROJECT_DIR)/flow/global_place.tcl
-export SCAN_CHAINS             = $(PROJECT_DIR)/build/scan/chains.txt
+export SCAN_CHAINS             = $(abspath $(WORK_HOME)/../scan/chains.txt)
 export POST_RESIZE_TCL         = $(PROJECT_DIR)/flow/supplies.tcl
 # The global placer pads every cell alike or none, so the padding of the
 # large cells applies from legalization on.

@@ -25,6 +25,20 @@ proc ::scan_location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc ::scan_buffer {name master input output near} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $inst setLocation {*}[::scan_location $near]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # ------------------------------------------------------------
 # Scan flops by clock domain
 # ------------------------------------------------------------
@@ -176,6 +190,28 @@ for {set i 0} {$i < $chain_count} {incr i} {
 set ring_order [::scan_tour $units(ring_clk)]
 
 # ------------------------------------------------------------
+# Port buffer masters
+# ------------------------------------------------------------
+
+# buffer_ports ran before the chains were stitched and passed the scan
+# ports by, so they get buffers here of the masters it chose.
+set input_master  ""
+set output_master ""
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[regexp {^input\d+$} [$inst getName]]} {
+    set input_master [$inst getMaster]
+  } elseif {[regexp {^output\d+$} [$inst getName]]} {
+    set output_master [$inst getMaster]
+  }
+}
+if {$input_master eq "" || $output_master eq ""} {
+  utl::error FLW 929 "No input and output buffers of buffer_ports found"
+}
+
+# ------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------
 
@@ -192,15 +228,21 @@ set listing [open $file_name w]
 for {set i 0} {$i < $chain_count} {incr i} {
   set scan_in  [$block findBTerm "scan_in\[$i\]"]
   set scan_out [$block findBTerm "scan_out\[$i\]"]
-  set driver   [$scan_in getNet]
-  if {$driver eq "NULL"} {
-    set driver [odb::dbNet_create $block "scan_in\[$i\]"]
-    $scan_in connect $driver
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$i\]"]
+    $scan_in connect $port_net
+  } elseif {[llength [$port_net getITerms]]} {
+    utl::error FLW 912 "scan_in\[$i\] already drives [llength [$port_net getITerms]] pins"
   }
   set order $chain($i)
   if {$i == $ring_chain} {
     set order [concat [lrange $chain($i) 0 0] $ring_order [lrange $chain($i) 1 end]]
   }
+
+  set driver [odb::dbNet_create $block "scan_in_${i}_buffered"]
+  ::scan_buffer scan_in_${i}_buffer $input_master $port_net $driver [lindex $order 0]
+
   set count [llength $order]
   puts $listing "chain $i $count"
   set lockups 0
@@ -245,7 +287,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
   }
 
   # The RTL ties scan_out low. The tie goes, and the last flop drives the
-  # pin.
+  # pin through its buffer.
   set tie_net [$scan_out getNet]
   $scan_out disconnect
   if {$tie_net ne "NULL"} {
@@ -257,7 +299,12 @@ for {set i 0} {$i < $chain_count} {incr i} {
       odb::dbNet_destroy $tie_net
     }
   }
-  $scan_out connect $driver
+  set port_net [odb::dbNet_create $block "scan_out\[$i\]"]
+  if {$port_net eq "NULL"} {
+    utl::error FLW 913 "Net scan_out\[$i\] is still in use after its tie was removed"
+  }
+  $scan_out connect $port_net
+  ::scan_buffer scan_out_${i}_buffer $output_master $driver $port_net $previous
   lappend lengths $count
 }
 close $listing
@@ -272,3 +319,5 @@ set dbu [$block getDbUnitsPerMicron]
 utl::info FLW 926 "Scan chains of $shortest to $longest flops\
   ($ring_flops on ring_clk in chain $ring_chain), [expr {$wire / $dbu}] um between flops"
 utl::info FLW 927 "Scan chain lengths: $lengths"
+utl::info FLW 914 "Scan ports buffered: $chain_count inputs by [$input_master getName],\
+  $chain_count outputs by [$output_master getName]"

@@ -142,8 +142,17 @@ if {$mode ne "func"} {
 
 check {[setting FLOORPLAN_UTILIZATION] == $target_utilization} \
   "FLOORPLAN_UTILIZATION is $target_utilization"
-check {[setting FLOORPLAN_ASPECT_RATIO] == $target_aspect} \
-  "FLOORPLAN_ASPECT_RATIO is $target_aspect"
+check {[setting FLOORPLAN_MAX_UTILIZATION] <= $target_utilization + $utilization_margin} \
+  "FLOORPLAN_MAX_UTILIZATION is at most [expr {$target_utilization + $utilization_margin}]"
+
+# the outline fixed at RTL freeze is the one in the database
+set dbu [$block getDbUnitsPerMicron]
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  set fixed [lmap value [setting $name] {expr {round($value * $dbu)}}]
+  check {$fixed eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} \
+    "$name [setting $name] is the [string tolower [lindex [split $name _] 0]] of the database"
+}
+
 check {[setting MAX_ROUTING_LAYER] eq $target_top_layer} \
   "MAX_ROUTING_LAYER is $target_top_layer"
 set lowest [$tech findLayer [setting MIN_ROUTING_LAYER]]
