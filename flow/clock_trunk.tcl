@@ -132,11 +132,13 @@ foreach node $level {
 # Taps
 # ------------------------------------------------------------
 
-# The lane's datapath gate drives both history macros and takes its clock
-# straight from the lane node, since its registers sit a gate, a buffer
-# and a deep tree further down. Other gates take the tap buffer ahead of
-# its delay cells, which must drive nothing but the next cell: a long
-# wire on a delay cell's output slows it by a nanosecond at slow.
+# The lane's datapath gate drives both history macros, and its registers
+# sit a gate, a buffer and a deep tree further down, so it takes its
+# clock from the lane node through a buffer of its own. Other gates
+# drive a small group of registers each through a shallow tree, and take
+# their clock from a buffer between the tap's two delay cells, which
+# brings those registers level with the rest. Every net above the gates then drives buffers only,
+# which the global router keeps on the clock layers.
 set lane_gates {}
 set tap_gates  {}
 foreach sink $sinks {
@@ -161,21 +163,30 @@ foreach sink $sinks {
 # clock. A tap delays by a chain of delay cells, which brings those
 # registers level with the gated ones.
 set tap_stages  2
+set gate_stage  1
 set tap_master  [$db findMaster sg13g2_dlygate4sd3_1]
-set taps      {}
-set tap_heads {}
+set taps       {}
+set lane_heads {}
+set gate_heads {}
 foreach node $lane_nodes {
   lassign $node x input
   set lane [lsearch -exact $lane_nodes $node]
+  set output [::trunk_net clk_lane_${lane}_gates]
+  ::trunk_buffer clk_lane_${lane}_gates_buffer $trunk_master $x $trunk_y $input $output
+  lappend lane_heads [list $x $output]
   foreach {side offset} [list west -1 east 1] {
     set tap_x  [expr {$x + $offset * $slot_width / 4}]
     set output [::trunk_net clk_tap_${lane}_${side}_0]
     ::trunk_buffer clk_tap_${lane}_${side}_buffer $trunk_master $tap_x $trunk_y $input $output
-    lappend tap_heads [list $tap_x $output]
     for {set stage 1} {$stage <= $tap_stages} {incr stage} {
       set chain [::trunk_net clk_tap_${lane}_${side}_$stage]
       ::trunk_buffer clk_tap_${lane}_${side}_delay_$stage $tap_master $tap_x $trunk_y $output $chain
       set output $chain
+      if {$stage == $gate_stage} {
+        set gates [::trunk_net clk_tap_${lane}_${side}_gates]
+        ::trunk_buffer clk_tap_${lane}_${side}_gates_buffer $trunk_master $tap_x $trunk_y $chain $gates
+        lappend gate_heads [list $tap_x $gates]
+      }
     }
     lappend taps [list $tap_x $output]
   }
@@ -185,9 +196,9 @@ foreach sink $sinks {
   if {[[$sink getInst] getName] eq "clk_trunk_root_buffer"} continue
   lassign [$sink getAvgXY] found x y
   if {[[$sink getInst] getName] in $lane_gates} {
-    set targets $lane_nodes
+    set targets $lane_heads
   } elseif {[[$sink getInst] getName] in $tap_gates} {
-    set targets $tap_heads
+    set targets $gate_heads
   } else {
     set targets $taps
   }

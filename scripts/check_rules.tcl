@@ -177,10 +177,11 @@ if {$standalone} {
 # Clock nets from the timing graph
 # --------------------------------------------------------------
 
-# A net carries a clock when its driver does. Buffers, inverters and any
-# other cell that passes the clock on to a loaded net make the net that
-# drives them a tree net. Flop, latch, clock-gate and macro pins are the
-# last level, and a net that drives only these is a last-level net.
+# Scope of the rule. A net carries a clock when its driver does. A buffer,
+# inverter or delay cell that passes the clock on to a loaded net makes
+# the net that drives it a tree net, and every tree net is checked. Flop,
+# latch, clock-gate and macro clock pins are the last level, and a net
+# that drives only these is a last-level net, free to use any layer.
 # Buffers left with an open output by the tree builder are dummy loads
 # and count as sinks.
 proc carries_clock {pin} {

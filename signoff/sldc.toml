@@ -11,8 +11,9 @@ design  = "design.json"
 patience = 4
 
 # The kit's extra DRC rules took 66 minutes of a 70-minute run on this die
-# (run R1, where they found nothing). They are left out of the working runs,
-# which sign-off prints on each of them, and a release runs them anyway.
+# (run R1, where they found nothing). Working runs leave them out, as a
+# release of over 10,000 cells does, and they run once more on the GDS of
+# the signed-off run, in a drc-only run of their own.
 [decks]
 extra_rules = false
 
