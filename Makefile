@@ -75,7 +75,7 @@ $(eval $(call stage_key,cts,Clock tree,\
   flow/clock_trunk.tcl flow/post_cts.tcl flow/padding.tcl flow/supplies.tcl,\
   $(PLACED)))
 $(eval $(call stage_key,route,Routing,\
-  $(CLOCKED) $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/decap.tcl flow/padding.tcl,\
+  $(CLOCKED) $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/decap.tcl flow/clock_route.tcl flow/padding.tcl,\
   $(CLOCKED)))
 $(eval $(call stage_key,eco,Routing repair,\
   $(DETAIL_ROUTED) flow/eco_antenna.tcl flow/padding.tcl flow/supplies.tcl,\
@@ -168,11 +168,13 @@ ci:
 	status=0; \
 	$(MAKE) bench || status=1; \
 	$(MAKE) check-reset || status=1; \
+	$(MAKE) check-mbist-faults || status=1; \
 	$(MAKE) ci-flow early check-floorplan check-scan || status=1; \
 	exit $$status
 
 check-fault: $(GLOBAL_PLACED)
 	openroad -no_init -no_splash -exit tests/rotated_macro_fault.tcl
+	openroad -no_init -no_splash -exit tests/outline_fault.tcl
 
 check-scan-fault: $(GLOBAL_PLACED)
 	openroad -no_init -no_splash -exit tests/scan_link_fault.tcl
@@ -184,6 +186,52 @@ check-reset:
 
 clean-flow:
 	rm -rf $(WORK) $(STAMPS)
+
+# ------------------------------------------------------------
+# Memory test
+# ------------------------------------------------------------
+
+.PHONY: check-mbist-faults check-mbist-faults-fault
+
+MBIST       := $(BUILD)/mbist
+MBIST_BIN   := $(MBIST)/obj/sldc_mbist_faults_tb
+MBIST_RTL    = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+MBIST_TB    := tb/sldc_tb_pkg.sv tb/sldc_mbist_faults_tb.sv
+
+# kit models of the history macro and of the clock gate cell
+MBIST_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MBIST_MODELS := $(MBIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                $(MBIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(MBIST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(MBIST_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# The bench binds a fault injector into the kit's macro model, which the
+# sign-off bench may not do, so it is built and run here instead.
+$(MBIST_BIN): design.json $(MBIST_RTL) $(MBIST_TB) $(MBIST_MODELS)
+	@mkdir -p $(MBIST)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
+	  --top-module sldc_mbist_faults_tb --Mdir $(MBIST)/obj -o sldc_mbist_faults_tb \
+	  $(MBIST_MODELS) $(MBIST_RTL) $(MBIST_TB) > $(MBIST)/build.log 2>&1 || { tail -20 $(MBIST)/build.log; exit 1; }
+
+check-mbist-faults: $(MBIST_BIN)
+	$(MBIST_BIN) 2>&1 | tee $(MBIST)/faults.log
+
+# With injection off, the bench must fail on the three faulty lanes and
+# on nothing else.
+check-mbist-faults-fault: $(MBIST_BIN)
+	if $(MBIST_BIN) +no_faults > $(MBIST)/no_faults.log 2>&1; then \
+	  echo "check-mbist-faults-fault: FAIL, the bench passed without faults"; \
+	  exit 1; \
+	fi
+	grep -E '^(ERROR|MBIST FAULTS)' $(MBIST)/no_faults.log
+	errors=$$(grep -c '^ERROR' $(MBIST)/no_faults.log); \
+	misses=$$(grep -cE '^ERROR .*: lane [123] reads mbist_fail 0, expected 1$$' $(MBIST)/no_faults.log); \
+	if [[ $$errors -eq 3 && $$misses -eq 3 ]] && grep -q '^MBIST FAULTS FAIL' $(MBIST)/no_faults.log; then \
+	  echo "check-mbist-faults-fault: PASS, lanes 1 to 3 failed the bench with no faults injected"; \
+	else \
+	  echo "check-mbist-faults-fault: FAIL, $$errors errors, of which $$misses are the expected ones"; \
+	  exit 1; \
+	fi
 
 # ------------------------------------------------------------
 # Routed database checks
@@ -231,25 +279,33 @@ check-routed-fault: $(GDS)
 # Hand-off views
 # ------------------------------------------------------------
 
-VIEWS        := $(BUILD)/views
-VIEW_SCRIPTS := scripts/write_views.tcl scripts/write_timing_view.tcl scripts/check_views.tcl
+# The views are written from the signed-off run and never rebuild it.
+# VIEW_ODB, VIEW_GDS and VIEW_SPEF_DIR can name a copy of another run.
+VIEWS          ?= $(BUILD)/views
+VIEW_ODB       ?= $(FINAL)
+VIEW_GDS       ?= $(GDS)
+VIEW_SPEF_DIR  ?= $(SIGNOFF_DIR)/parasitics
+VIEW_SPEF_SLOW ?= $(VIEW_SPEF_DIR)/slow_1p08V_125C.spef
+VIEW_SPEF_FAST ?= $(VIEW_SPEF_DIR)/fast_1p32V_m40C.spef
+
+VIEW_INPUTS = ODB=$(VIEW_ODB) GDS=$(VIEW_GDS) SPEF_SLOW=$(VIEW_SPEF_SLOW) SPEF_FAST=$(VIEW_SPEF_FAST)
 
 .PHONY: views check-views check-views-fault
 
-# SPEF_SLOW and SPEF_FAST may name sign-off's extraction of each corner.
-views: $(GDS) constraints/sldc_func.sdc constraints/sldc_shift.sdc flow/tracks.tcl $(VIEW_SCRIPTS)
+# Every view is written and read back in sessions of one thread, at most
+# four at once, with their logs in $(VIEWS)/logs.
+views:
 	@mkdir -p $(VIEWS)
-	ODB=$(FINAL) VIEWS=$(VIEWS) \
-	  SPEF_SLOW=$$(ls $(SIGNOFF_DIR)/parasitics/slow*.spef 2>/dev/null | head -1) \
-	  SPEF_FAST=$$(ls $(SIGNOFF_DIR)/parasitics/fast*.spef 2>/dev/null | head -1) \
-	  openroad -no_init -no_splash -threads 1 -exit scripts/write_views.tcl 2>&1 | tee $(BUILD)/views.log
+	VIEWS=$(VIEWS) $(VIEW_INPUTS) openroad -no_init -no_splash -threads 1 -exit \
+	  scripts/write_views.tcl 2>&1 | tee $(VIEWS)/views.log
 
 check-views:
-	ODB=$(FINAL) LEF=$(VIEWS)/sldc.lef LIBERTY='$(VIEWS)/sldc_slow.lib $(VIEWS)/sldc_fast.lib' \
-	  openroad -no_init -no_splash -threads 1 -exit scripts/check_views.tcl
+	VIEWS=$(VIEWS) ODB=$(VIEW_ODB) tclsh scripts/read_back_views.tcl 2>&1 | tee $(VIEWS)/check_views.log
 
+# The faults are seeded from the views that make views wrote.
 check-views-fault:
-	ODB=$(FINAL) LEF=$(VIEWS)/sldc.lef openroad -no_init -no_splash -threads 1 -exit tests/abstract_fault.tcl
+	ODB=$(VIEW_ODB) LEF=$(VIEWS)/sldc.lef openroad -no_init -no_splash -threads 1 -exit tests/abstract_fault.tcl
+	VIEWS=$(VIEWS) ODB=$(VIEW_ODB) tclsh tests/view_fault.tcl
 
 # ------------------------------------------------------------
 # Sign-off

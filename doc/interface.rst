@@ -339,16 +339,23 @@ lanes is free.
 A result is driven at most 8 cycles after the cycle t0 in which the token that
 produces it retires from the lane's copy engine, when no other lane's result is
 waiting. For a record, t0 is the cycle in which its last byte leaves the copy
-engine, because End of Record retires with that byte. The target is t0 + 5, and
-an assertion in every lane checks the bound. When the token riding behind End
-of Record gives a result too, that result is enqueued a cycle later and driven
-at t0 + 6 at the earliest.
+engine, because End of Record retires with that byte. The target is t0 + 5.
+When the token riding behind End of Record gives a result too, that result is
+enqueued a cycle later and driven at t0 + 6 at the earliest.
 
 The status and output streams are independent, and a result can be driven
 before or after the transfer of its record's ``out_last`` beat. At the ports,
 that beat is offered at t0 + 4 at the earliest, so without contention a record
 result is driven no later than 4 cycles after the cycle in which its
 ``out_last`` beat is first offered (3 at most in the bench runs).
+
+The RTL has no assertion on this bound. The testbench measures the latency at
+the ports for every record, taking t0 as the cycle in which the record's
+``out_last`` beat is first offered, less 4. A run fails when a record result is
+driven more than 8 cycles after t0 with no result of another lane driven since
+t0, and each such result allows one cycle more. The worst latency measured
+without contention is 5 cycles, reported as the bench figure
+``verify_latency_cycles``.
 
 -----------------
 6  Register ring

@@ -128,6 +128,92 @@ foreach supply {VDD VSS} {
   }
 }
 
+# Every TopMetal1 strap of the supplies must be a pin, because the
+# abstract has no TopMetal1 obstruction. Signals stay on Metal1 to Metal5.
+set uncovered 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  set mterm [$master findMTerm [$net getName]]
+  set pin_boxes {}
+  if {$mterm ne "NULL"} {
+    foreach mpin [$mterm getMPins] {
+      lappend pin_boxes {*}[box_list [$mpin getGeometry]]
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      set covered 0
+      foreach pin_box $pin_boxes {
+        lassign $pin_box layer xlo ylo xhi yhi
+        if {$layer eq "TopMetal1" && $xlo <= [$box xMin] && $ylo <= [$box yMin]
+            && $xhi >= [$box xMax] && $yhi >= [$box yMax]} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        incr uncovered
+      }
+    }
+  }
+}
+if {$uncovered == 0} {
+  pass "every TopMetal1 supply strap of the database is a pin"
+} else {
+  fail "$uncovered TopMetal1 supply straps of the database are not pins"
+}
+
+# ------------------------------------------------------------
+# Pin edges
+# ------------------------------------------------------------
+
+# The ports by edge, as the pin placement puts them
+proc port_edge {name} {
+  foreach {edge patterns} {
+    north {clk in_*}
+    south {out_*}
+    east  {ring_out}
+    west  {stat_* rst_n ring_* scan_* test_mode}
+  } {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $edge
+      }
+    }
+  }
+  return ""
+}
+
+set width  [$master getWidth]
+set height [$master getHeight]
+set off_edge {}
+set signal_pins 0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+  incr signal_pins
+  set edge [port_edge [$mterm getName]]
+  set touches 0
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      switch $edge {
+        north { set touches [expr {$touches || [$box yMax] == $height}] }
+        south { set touches [expr {$touches || [$box yMin] == 0}] }
+        east  { set touches [expr {$touches || [$box xMax] == $width}] }
+        west  { set touches [expr {$touches || [$box xMin] == 0}] }
+      }
+    }
+  }
+  if {!$touches} {
+    lappend off_edge "[$mterm getName] ([expr {$edge eq "" ? "no edge" : $edge}])"
+  }
+}
+if {[llength $off_edge] == 0} {
+  pass "$signal_pins signal pins, each on its die edge"
+} else {
+  fail "[llength $off_edge] signal pins not on their die edge: [lrange $off_edge 0 9]"
+}
+
 # ------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------
@@ -152,6 +238,16 @@ if {[dict size $above] == 0} {
   fail "shapes above TopMetal1, which belongs to the chip: $above"
 }
 
+set obstructed {}
+foreach box [$master getObstructions] {
+  dict incr obstructed [[$box getTechLayer] getName]
+}
+if {[lsort [dict keys $obstructed]] eq {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+  pass "obstructions on Metal1 to Metal5 alone"
+} else {
+  fail "obstructions on [lsort [dict keys $obstructed]], not on Metal1 to Metal5 alone"
+}
+
 foreach name {Metal1 Metal2 Metal3 Metal4} {
   set whole 0
   foreach box [$master getObstructions] {
@@ -173,7 +269,8 @@ foreach name {Metal1 Metal2 Metal3 Metal4} {
 
 # A track is open when a minimum-width wire on it, across the block,
 # keeps the technology's spacing from every Metal5 shape of the abstract.
-# Reserved tracks must be open and every other track covered.
+# The tracks that the database reserves must be open and every other
+# track covered.
 set metal5    [$tech findLayer Metal5]
 set dbu       [$block getDbUnitsPerMicron]
 set pitch     [expr {round([track_setting metal5_pitch] * $dbu)}]
@@ -201,6 +298,42 @@ foreach box $shapes {
   }
 }
 
+# The database reserves a track by a Metal5 obstruction of the minimum
+# width across the die, and it must do so exactly where flow/tracks.tcl
+# puts them.
+set die_height [$die dy]
+set reserved {}
+set stray {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $metal5 || [$box getDY] != 2 * $wire_half
+      || [$box xMin] > [$die xMin] || [$box xMax] < [$die xMax]} continue
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$die yMin]}]
+  if {$y % $pitch == 0 && ($y / $pitch) % $period == $phase} {
+    dict set reserved [expr {$y / $pitch}] 1
+  } else {
+    lappend stray [microns $y]
+  }
+}
+set unreserved {}
+for {set track $phase} {$track * $pitch + $wire_half <= $die_height} {incr track $period} {
+  if {![dict exists $reserved $track]} {
+    lappend unreserved $track
+  }
+}
+if {[llength $stray] == 0 && [llength $unreserved] == 0 && [dict size $reserved] > 0} {
+  pass "database reserves [dict size $reserved] Metal5 tracks (k mod $period = $phase, every\
+        [microns [expr {$period * $pitch}]] um)"
+} else {
+  foreach track [lrange $unreserved 0 9] {
+    fail "database leaves Metal5 track $track at y [microns [expr {$track * $pitch}]] um unreserved"
+  }
+  if {[llength $stray] > 0} {
+    fail "database has [llength $stray] track obstructions off the reserved tracks, at y [lrange $stray 0 9] um"
+  }
+  fail "database reserves [dict size $reserved] Metal5 tracks, [llength $unreserved] missing"
+}
+
 set reserved_open 0
 set reserved_covered {}
 set other_open {}
@@ -208,7 +341,7 @@ for {set track 0} {$track <= $tracks} {incr track} {
   set y [expr {$track * $pitch}]
   if {$y - $wire_half < 0} continue
   set open [expr {![dict exists $covered $track]}]
-  if {$track % $period == $phase} {
+  if {[dict exists $reserved $track]} {
     if {$open} {
       incr reserved_open
     } else {
@@ -220,7 +353,7 @@ for {set track 0} {$track <= $tracks} {incr track} {
 }
 
 if {[llength $reserved_covered] == 0 && $reserved_open > 0} {
-  pass "$reserved_open reserved Metal5 tracks open (k mod $period = $phase, every [microns [expr {$period * $pitch}]] um)"
+  pass "$reserved_open reserved Metal5 tracks open in the abstract, as in the database"
 } else {
   foreach track [lrange $reserved_covered 0 9] {
     fail "reserved Metal5 track $track at y [microns [expr {$track * $pitch}]] um is covered"

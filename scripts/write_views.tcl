@@ -3,19 +3,13 @@
 # Hand-off views of the sldc block
 # ============================================================
 
-# openroad -exit scripts/write_views.tcl from the project's root, with
-# ODB set to the routed database and VIEWS to the output folder.
-# SPEF_SLOW and SPEF_FAST name the parasitics of each corner where they
-# come from elsewhere, and GDS=none leaves the layout out.
+# openroad -exit scripts/write_views.tcl, with ODB, GDS, SPEF_SLOW and
+# SPEF_FAST naming the signed-off run and VIEWS the output folder. The
+# views are then read back by scripts/read_back_views.tcl.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+cd $root
+source [file join $root scripts view_sessions.tcl]
 
 proc microns {value} {
   return [format %.3f [ord::dbu_to_microns $value]]
@@ -36,48 +30,59 @@ proc track_setting {name} {
 # Settings
 # ------------------------------------------------------------
 
-set odb       [file normalize $::env(ODB)]
-set views     [file normalize [setting VIEWS build/views]]
-set sdc       [file normalize [setting SDC constraints/sldc_func.sdc]]
-set mode_sdcs [setting MODE_SDCS {constraints/sldc_func.sdc constraints/sldc_shift.sdc}]
-set gds       [setting GDS [file rootname $odb].gds]
-set rcx_rules [setting RCX_RULES $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules]
-
-set stdcell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram_libs    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set sram         RM_IHPSG13_2P_256x32_c2_bm_bist
-set corner_libs(slow) [list $stdcell_libs/sg13g2_stdcell_slow_1p08V_125C.lib \
-                            $sram_libs/${sram}_slow_1p08V_125C.lib]
-set corner_libs(fast) [list $stdcell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                            $sram_libs/${sram}_fast_1p32V_m55C.lib]
+set views [file normalize $::env(VIEWS)]
+set odb   [file normalize $::env(ODB)]
+set gds   [file normalize $::env(GDS)]
+set spef(slow) [file normalize $::env(SPEF_SLOW)]
+set spef(fast) [file normalize $::env(SPEF_FAST)]
+foreach input [list $odb $gds $spef(slow) $spef(fast)] {
+  if {![file isfile $input]} {
+    puts "VIEW FAIL: $input does not exist"
+    exit 1
+  }
+}
 
 # Only the files that this script writes are removed, so that VIEWS can
 # share a folder with other results.
-file mkdir $views [file join $views logs] [file join $views work]
-foreach old [glob -nocomplain -directory $views sldc*] {
+set logs [file join $views logs]
+set work [file join $views work]
+file mkdir $views $logs $work
+foreach old [concat [glob -nocomplain -directory $views sldc* arcs.txt] \
+                    [glob -nocomplain -directory $logs *] [glob -nocomplain -directory $work *]] {
   file delete $old
 }
 
 # ------------------------------------------------------------
-# View SDC
+# Parasitics
 # ------------------------------------------------------------
 
-# The timing models come from the functional SDC without its driving
-# cells. write_timing_model would otherwise count the clock port's driver
-# into every arc, and the chip times its own drivers.
-set file [open $sdc]
+foreach corner {slow fast} {
+  file copy -force $spef($corner) [file join $views sldc_$corner.spef]
+  puts "VIEW parasitics $corner: [file join $views sldc_$corner.spef] from $spef($corner)"
+}
+
+# ------------------------------------------------------------
+# Model constraints
+# ------------------------------------------------------------
+
+# The timing models come from the functional constraints without their
+# driving cells and port loads. write_timing_model would otherwise count
+# the clock port's driver into every arc, and a load set ahead of it
+# stays in the input capacitance and the output delays of the model,
+# while the chip brings its own drivers and loads.
+set file [open constraints/sldc_func.sdc]
 set text [read $file]
 close $file
 
-set view_sdc [file join $views work sldc_view.sdc]
-set output [open $view_sdc w]
-puts $output "# [file tail $sdc] without set_driving_cell, for the timing models"
+set model_sdc [file join $work sldc_model.sdc]
+set output [open $model_sdc w]
+puts $output "# sldc_func.sdc without set_driving_cell and set_load, for the timing models"
 set command ""
 set dropped 0
 foreach line [split $text \n] {
   append command $line \n
   if {![info complete $command]} continue
-  if {[lindex [regexp -inline {^\s*(\S+)} $command] 1] eq "set_driving_cell"} {
+  if {[lindex [regexp -inline {^\s*(\S+)} $command] 1] in {set_driving_cell set_load}} {
     incr dropped
   } else {
     puts -nonewline $output $command
@@ -85,25 +90,32 @@ foreach line [split $text \n] {
   set command ""
 }
 close $output
-puts "VIEW sdc: $view_sdc from $sdc, $dropped set_driving_cell commands left out"
+puts "VIEW model constraints: $model_sdc, $dropped set_driving_cell and set_load commands left out"
 
 # ------------------------------------------------------------
-# Timing sessions
+# Mode constraints and timing models
 # ------------------------------------------------------------
 
-# Each corner runs in its own session, in parallel with this one.
-set ::env(ODB)       $odb
-set ::env(VIEWS)     $views
-set ::env(VIEW_SDC)  $view_sdc
-set ::env(RCX_RULES) $rcx_rules
-foreach corner {slow fast} {
-  set ::env(VIEW_CORNER) $corner
-  set ::env(VIEW_LIBS)   $corner_libs($corner)
-  set ::env(VIEW_SPEF)   [setting SPEF_[string toupper $corner] ""]
-  set log($corner) [file join $views logs timing_$corner.log]
-  set session($corner) [open "|[list [info nameofexecutable] -no_init -no_splash -threads 1 -exit \
-                           [file join $root scripts write_timing_view.tcl] >& $log($corner)]" w]
+# The mode constraints are resolved at the slow corner, where sign-off
+# closes setup.
+foreach mode {func shift} {
+  session sdc_$mode [concat $openroad [list scripts/write_mode_sdc.tcl]] \
+    MODE=$mode VIEWS=$views ODB=$odb VIEW_LIBS=$corner_libs(slow) \
+    SPEF=[file join $views sldc_slow.spef] FIGURES=[file join $work sldc_$mode.figures]
 }
+
+# A timing model session loads its own corner alone, because with both
+# corners loaded the fast model takes the slow delays.
+foreach corner {slow fast} {
+  session model_$corner [concat $openroad [list scripts/write_timing_view.tcl]] \
+    VIEW_CORNER=$corner VIEWS=$views ODB=$odb VIEW_SDC=$model_sdc \
+    VIEW_LIBS=$corner_libs($corner) VIEW_SPEF=[file join $views sldc_$corner.spef]
+}
+
+# This session keeps one of the four threads until the abstract and the
+# netlist are written.
+set limit 3
+launch
 
 # ------------------------------------------------------------
 # Database
@@ -145,8 +157,10 @@ set gap_half [expr {$wire_half + [$metal5 getSpacing]}]
 # of the reserved tracks. The strips carry the minimum width as their
 # design rule width, because a router would otherwise ask the chip's wire
 # for the spacing of wide metal, which the block's narrow wires beside
-# the track do not need.
-set full_lef [file join $views work sldc_full.lef]
+# the track do not need. TopMetal1 holds only the supply straps, which
+# are the pins, so it gets no obstruction to keep the straps reachable
+# from the chip's TopVia2.
+set full_lef [file join $work sldc_full.lef]
 write_abstract_lef -bloat_occupied_layers $full_lef
 
 set file [open $full_lef]
@@ -174,12 +188,16 @@ set output [open $lef w]
 set obstructions 0
 set skipping 0
 set replaced 0
+set left_out {}
 foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set obstructions 1
   } elseif {$obstructions && [regexp {^\s*(LAYER|END)\M\s*(\S*)} $line -> word layer]} {
-    set skipping [expr {$word eq "LAYER" && $layer eq "Metal5"}]
-    if {!$replaced && ($skipping || $word eq "END")} {
+    set skipping [expr {$word eq "LAYER" && $layer ni {Metal1 Metal2 Metal3 Metal4}}]
+    if {$skipping && $layer ne "Metal5"} {
+      lappend left_out $layer
+    }
+    if {!$replaced && ($layer eq "Metal5" || $word eq "END")} {
       puts $output [join $metal5_obstruction \n]
       set replaced 1
     }
@@ -196,7 +214,8 @@ if {!$replaced} {
   utl::error FLW 9102 "$full_lef has no obstructions."
 }
 puts "VIEW abstract: $lef, Metal5 obstructed in [llength $strips] strips around\
-      [llength $reserved] open tracks of [microns [expr {2 * $gap_half}]] um"
+      [llength $reserved] open tracks of [microns [expr {2 * $gap_half}]] um,\
+      obstructions on [join [lsort -unique $left_out] {, }] left out"
 
 # ------------------------------------------------------------
 # Netlist
@@ -222,77 +241,26 @@ write_verilog -remove_cells $physical_only [file join $views sldc.v]
 puts "VIEW netlist: [file join $views sldc.v], without [llength $physical_only] physical-only masters"
 
 # ------------------------------------------------------------
-# Constraints and layout
+# Layout
 # ------------------------------------------------------------
 
-foreach mode_sdc $mode_sdcs {
-  file copy -force $mode_sdc [file join $views [file tail $mode_sdc]]
-  puts "VIEW constraints: [file join $views [file tail $mode_sdc]]"
-}
-
-set problems {}
-if {$gds eq "none"} {
-  lappend problems "sldc.gds not written (GDS=none)"
-} elseif {![file exists $gds]} {
-  lappend problems "sldc.gds not written, $gds does not exist"
-} elseif {[file mtime $gds] < [file mtime $odb]} {
-  lappend problems "sldc.gds not written, $gds is older than $odb"
-} else {
-  file copy -force $gds [file join $views sldc.gds]
-  puts "VIEW layout: [file join $views sldc.gds] from $gds"
-}
+file copy -force $gds [file join $views sldc.gds]
+puts "VIEW layout: [file join $views sldc.gds] from $gds"
 
 # ------------------------------------------------------------
-# Timing results
+# Written views
 # ------------------------------------------------------------
 
-foreach corner {slow fast} {
-  if {[catch {close $session($corner)}]} {
-    lappend problems "timing session $corner failed, see $log($corner)"
+set limit 4
+wait_sessions
+foreach name {model_slow model_fast sdc_func sdc_shift} {
+  foreach line [log_lines $name {^VIEW }] {
+    puts $line
   }
-  set file [open $log($corner)]
-  foreach line [split [read $file] \n] {
-    if {[string match "VIEW *" $line]} {
-      puts $line
-    }
-  }
-  close $file
 }
 
 # ------------------------------------------------------------
 # Read-back
 # ------------------------------------------------------------
 
-# The abstract shows the reserved tracks open. That the database keeps
-# its own Metal5 clear of them is the rule check's part (check_rules.tcl).
-set ::env(LEF)     $lef
-set ::env(LIBERTY) [list [file join $views sldc_slow.lib] [file join $views sldc_fast.lib]]
-set check_log [file join $views logs check_views.log]
-if {[catch {exec [info nameofexecutable] -no_init -no_splash -threads 1 -exit \
-              [file join $root scripts check_views.tcl] >& $check_log}]} {
-  lappend problems "check_views failed, see $check_log"
-}
-set file [open $check_log]
-foreach line [split [read $file] \n] {
-  if {[string match "check_views:*" $line]} {
-    puts $line
-  }
-}
-close $file
-
-# ------------------------------------------------------------
-# Summary
-# ------------------------------------------------------------
-
-foreach view {sldc.lef sldc_slow.lib sldc_fast.lib sldc.v sldc_slow.spef sldc_fast.spef sldc.gds} {
-  if {![file exists [file join $views $view]] && [lsearch -glob $problems "$view *"] < 0} {
-    lappend problems "$view not written"
-  }
-}
-if {[llength $problems] > 0} {
-  foreach problem $problems {
-    puts "VIEW FAIL: $problem"
-  }
-  exit 1
-}
-puts "VIEW PASS: every view written to $views"
+source [file join $root scripts read_back_views.tcl]

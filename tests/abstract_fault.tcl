@@ -158,19 +158,117 @@ set path [seeded missing_strap {
   return [list $line]
 }]
 expect "missing strap" fail [run_check check_views $source_db $path] \
-  {pin VDD has 39 shapes that differ from its 40 in the database}
+  {pin VDD has 39 shapes that differ from its 40 in the database.*1 TopMetal1 supply straps of the database are not pins}
+
+# --------------------------------------------------------------
+# Size and lower layers
+# --------------------------------------------------------------
+
+set path [seeded size {
+  if {[regexp {^(\s*SIZE\s+)(\S+)( BY .*)$} $line -> start width end]} {
+    return [list "$start[expr {$width - 0.48}]$end"]
+  }
+  return [list $line]
+}]
+expect "size" fail [run_check check_views $source_db $path] {macro sldc is BLOCK of 4051\.680 x}
+
+# Metal3 obstructed over the lower half only
+set ::obstruction ""
+set path [seeded metal3_half {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set ::obstruction OBS
+  } elseif {$::obstruction ne "" && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+    set ::obstruction $layer
+  } elseif {$::obstruction eq "Metal3" && [regexp {^(\s*RECT\s+0 0 \S+) \S+ ;} $line -> start]} {
+    return [list "$start [expr {$::height / 2}] ;"]
+  }
+  return [list $line]
+}]
+expect "Metal3 half" fail [run_check check_views $source_db $path] {Metal3 not obstructed over the whole block}
+
+# The supply straps of VSS on Metal4
+set ::in_vss 0
+set path [seeded vss_metal4 {
+  if {[regexp {^\s+PIN VSS\s*$} $line]} {
+    set ::in_vss 1
+  } elseif {[regexp {^\s+END VSS\s*$} $line]} {
+    set ::in_vss 0
+  } elseif {$::in_vss && [regexp {^(\s*LAYER )TopMetal1( ;.*)$} $line -> start end]} {
+    return [list "${start}Metal4$end"]
+  }
+  return [list $line]
+}]
+expect "VSS on Metal4" fail [run_check check_views $source_db $path] {VSS has shapes on Metal4, not on TopMetal1 alone}
 
 # --------------------------------------------------------------
 # TopMetal2 in the abstract
 # --------------------------------------------------------------
 
 set path [seeded topmetal2 {
-  if {[regexp {^ {4}LAYER TopMetal1 ;} $line]} {
-    return [list "    LAYER TopMetal2 ;" "     RECT  0 0 10 10 ;" $line]
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    return [list $line "    LAYER TopMetal2 ;" "     RECT  0 0 10 10 ;"]
   }
   return [list $line]
 }]
 expect "TopMetal2" fail [run_check check_views $source_db $path] {shapes above TopMetal1.*TopMetal2}
+
+# --------------------------------------------------------------
+# TopMetal1 obstructed
+# --------------------------------------------------------------
+
+# This is what write_abstract_lef gives on its own, over the supply pins.
+set path [seeded topmetal1 {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    return [list $line "    LAYER TopMetal1 ;" "     RECT  0 0 $::width $::height ;"]
+  }
+  return [list $line]
+}]
+expect "TopMetal1 obstruction" fail [run_check check_views $source_db $path] \
+  {obstructions on Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1, not on Metal1 to Metal5 alone}
+
+# --------------------------------------------------------------
+# Pin off its edge
+# --------------------------------------------------------------
+
+# ring_out moved 5 um in from the east edge
+set ::in_pin 0
+set path [seeded pin_inside {
+  if {[regexp {^\s+PIN ring_out\s*$} $line]} {
+    set ::in_pin 1
+  } elseif {[regexp {^\s+END ring_out\s*$} $line]} {
+    set ::in_pin 0
+  } elseif {$::in_pin && [regexp {^(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;.*)$} $line -> start xlo ylo xhi yhi end]} {
+    return [list "$start[expr {$xlo - 5}] $ylo [expr {$xhi - 5}] $yhi$end"]
+  }
+  return [list $line]
+}]
+expect "pin off its edge" fail [run_check check_views $source_db $path] \
+  {signal pins not on their die edge: \{ring_out \(east\)\}}
+
+# --------------------------------------------------------------
+# Reserved track missing from the database
+# --------------------------------------------------------------
+
+# The database loses the obstruction of track 6 (y 2.52 um), so the
+# abstract's gap there is no longer a reservation.
+read_db $source_db
+set block [ord::get_db_block]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "Metal5" && [$box yMin] + [$box yMax] == 2 * 2520} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+set seeded_db [file join $work unreserved.odb]
+write_db $seeded_db
+expect "unreserved track" fail [run_check check_views $seeded_db $source_lef] \
+  {database leaves Metal5 track 6 at y 2\.520 um unreserved.*Metal5 track 6 at y 2\.520 um is open but not reserved}
+if {$removed != 1} {
+  puts "abstract_fault: unreserved track: $removed obstructions removed, not one"
+  incr ::failures
+}
 
 # --------------------------------------------------------------
 # Result
