@@ -15,6 +15,7 @@ BUILD   := build
 WORK    := $(BUILD)/orfs
 RESULTS := $(WORK)/results/ihp-sg13g2/sldc/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/sldc/base
+LOGS    := $(WORK)/logs/ihp-sg13g2/sldc/base
 STAMPS  := $(BUILD)/stamps
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -75,7 +76,7 @@ $(eval $(call stage_key,cts,Clock tree,\
   flow/clock_trunk.tcl flow/post_cts.tcl flow/padding.tcl flow/supplies.tcl,\
   $(PLACED)))
 $(eval $(call stage_key,route,Routing,\
-  $(CLOCKED) $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/decap.tcl flow/clock_route.tcl flow/padding.tcl,\
+  $(CLOCKED) $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/clock_route.tcl flow/supplies.tcl flow/padding.tcl,\
   $(CLOCKED)))
 $(eval $(call stage_key,eco,Routing repair,\
   $(DETAIL_ROUTED) flow/eco_antenna.tcl flow/padding.tcl flow/supplies.tcl,\
@@ -111,8 +112,14 @@ $(CLOCKED): $(STAMPS)/cts.key
 	$(ORFS) do-4_1_cts do-4_cts
 
 route: $(ROUTED)
+# Decap, fill and the clock tree nets go in between global and detailed
+# routing, in a session of their own at the flow's thread count.
 $(DETAIL_ROUTED): $(STAMPS)/route.key
-	$(ORFS) do-5_1_grt do-5_2_route
+	$(ORFS) do-5_1_grt
+	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_1_grt_global.odb
+	FLOW_DIR=flow RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  openroad -no_init -no_splash -threads 8 -exit flow/clock_route.tcl 2>&1 | tee $(LOGS)/5_1_2_clock_route.log
+	$(ORFS) do-5_2_route
 
 # The antenna repair on the routed database runs ahead of the fill step.
 $(ROUTED): $(STAMPS)/eco.key
@@ -287,6 +294,7 @@ VIEW_GDS       ?= $(GDS)
 VIEW_SPEF_DIR  ?= $(SIGNOFF_DIR)/parasitics
 VIEW_SPEF_SLOW ?= $(VIEW_SPEF_DIR)/slow_1p08V_125C.spef
 VIEW_SPEF_FAST ?= $(VIEW_SPEF_DIR)/fast_1p32V_m40C.spef
+VIEW_CHAINS    ?= $(BUILD)/scan/chains.txt
 
 VIEW_INPUTS = ODB=$(VIEW_ODB) GDS=$(VIEW_GDS) SPEF_SLOW=$(VIEW_SPEF_SLOW) SPEF_FAST=$(VIEW_SPEF_FAST)
 
@@ -298,6 +306,7 @@ views:
 	@mkdir -p $(VIEWS)
 	VIEWS=$(VIEWS) $(VIEW_INPUTS) openroad -no_init -no_splash -threads 1 -exit \
 	  scripts/write_views.tcl 2>&1 | tee $(VIEWS)/views.log
+	cp $(VIEW_CHAINS) $(VIEWS)/sldc_scan_chains.txt
 
 check-views:
 	VIEWS=$(VIEWS) ODB=$(VIEW_ODB) tclsh scripts/read_back_views.tcl 2>&1 | tee $(VIEWS)/check_views.log

@@ -544,8 +544,9 @@ Scan capture cycles are taken with ``test_mode`` = 1 and ``scan_en`` = 0 at
 of the flops directly, without the synchronizers, and both are held high while
 shifting. ``scan_en`` also holds every clock gate open. Scan is inserted in
 layout on 16 chains whose lengths are within 5% of each other. ``scan_in[k]``
-feeds chain k and ``scan_out[k]`` is its last flop. The chain order is given by
-the scan definition written with the netlist. In the RTL ``scan_in`` is unused
+feeds chain k and ``scan_out[k]`` is its last flop. The chain order is listed
+flop by flop, from ``scan_in[k]`` to ``scan_out[k]``, in the chain file that
+is delivered with the views. In the RTL ``scan_in`` is unused
 and ``scan_out`` is tied to 0. In functional mode ``scan_out`` carries no
 meaning.
 

@@ -1,9 +1,24 @@
 # ============================================================
 # clock_route.tcl
-# Clock tree nets routed alone on Metal4 and Metal5
+# Decap, fill and the clock tree nets before detailed routing
 # ============================================================
 
+# A session of its own between global and detailed routing. The flow's
+# detailed routing, run as a second detailed_route in the session of the
+# clock pass, went 25 times slower than usual, so it starts afresh from
+# the database written here.
+read_db $::env(RESULTS_DIR)/5_1_1_grt_global.odb
 set block [ord::get_db_block]
+
+# ------------------------------------------------------------
+# Decap and fill
+# ------------------------------------------------------------
+
+# The rows are filled before routing, decap first, so that the router
+# sees the decap cells' Metal1. Antenna repair therefore ends at global
+# routing, where diodes still find room.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+source $::env(FLOW_DIR)/supplies.tcl
 
 # ------------------------------------------------------------
 # Tree nets
@@ -103,3 +118,5 @@ foreach guide $saved_guides {
   $restored setIsJumper $jumper
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb

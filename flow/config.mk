@@ -120,9 +120,10 @@ export SKIP_REPORT_METRICS    = 1
 export PRE_GLOBAL_ROUTE_TCL          = $(PROJECT_DIR)/flow/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
 
-# Decap and fill go in before detailed routing, which leaves no room for
-# diodes after it, so antenna repair ends at global routing.
-export PRE_DETAIL_ROUTE_TCL          = $(PROJECT_DIR)/flow/decap.tcl
+# Decap, fill and the clock tree nets go in between global and detailed
+# routing (flow/clock_route.tcl, run by the project's Makefile), which
+# leaves no room for diodes after it, so antenna repair ends at global
+# routing.
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 export FILL_CELLS                    = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
