@@ -21,13 +21,14 @@ STAMPS  := $(BUILD)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK)
 
-GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
-PLACED        := $(RESULTS)/3_place.odb
-CLOCKED       := $(RESULTS)/4_cts.odb
-DETAIL_ROUTED := $(RESULTS)/5_2_route.odb
-ROUTED        := $(RESULTS)/5_route.odb
-FINAL         := $(RESULTS)/6_final.odb
-GDS           := $(RESULTS)/6_final.gds
+GLOBAL_PLACED    := $(RESULTS)/3_3_place_gp.odb
+PLACED           := $(RESULTS)/3_place.odb
+CLOCKED          := $(RESULTS)/4_cts.odb
+DETAIL_ROUTED    := $(RESULTS)/5_2_route.odb
+ANTENNA_REPAIRED := $(RESULTS)/5_3_fillcell.odb
+ROUTED           := $(RESULTS)/5_route.odb
+FINAL            := $(RESULTS)/6_final.odb
+GDS              := $(RESULTS)/6_final.gds
 
 .PHONY: FORCE
 
@@ -81,6 +82,9 @@ $(eval $(call stage_key,route,Routing,\
 $(eval $(call stage_key,eco,Routing repair,\
   $(DETAIL_ROUTED) flow/eco_antenna.tcl flow/padding.tcl flow/supplies.tcl,\
   $(DETAIL_ROUTED)))
+$(eval $(call stage_key,clock_repair,Routing repair,\
+  $(ANTENNA_REPAIRED) flow/clock_repair.tcl flow/tree_nets.tcl,\
+  $(ANTENNA_REPAIRED)))
 $(eval $(call stage_key,final,Routing,\
   $(ROUTED) $(RESULTS)/5_route.sdc,\
   $(ROUTED)))
@@ -122,8 +126,15 @@ $(DETAIL_ROUTED): $(STAMPS)/route.key
 	$(ORFS) do-5_2_route
 
 # The antenna repair on the routed database runs ahead of the fill step.
-$(ROUTED): $(STAMPS)/eco.key
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(ANTENNA_REPAIRED): $(STAMPS)/eco.key
+	$(ORFS) do-5_3_fillcell
+
+# Tree nets that detailed routing or the antenna repair moved off Metal4
+# and Metal5 are routed again alone, in a session of their own.
+$(ROUTED): $(STAMPS)/clock_repair.key
+	FLOW_DIR=flow RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  openroad -no_init -no_splash -threads 8 -exit flow/clock_repair.tcl 2>&1 | tee $(LOGS)/5_4_clock_repair.log
+	$(ORFS) do-5_route.sdc
 
 # The final report writes 6_final.odb before it deletes the routing
 # obstructions, so the reserved Metal5 tracks stay in the database.
