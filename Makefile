@@ -26,6 +26,7 @@ PLACED           := $(RESULTS)/3_place.odb
 CLOCKED          := $(RESULTS)/4_cts.odb
 DETAIL_ROUTED    := $(RESULTS)/5_2_route.odb
 ANTENNA_REPAIRED := $(RESULTS)/5_3_fillcell.odb
+ECO_REPAIRED     := $(RESULTS)/5_4_eco.odb
 ROUTED           := $(RESULTS)/5_route.odb
 FINAL            := $(RESULTS)/6_final.odb
 GDS              := $(RESULTS)/6_final.gds
@@ -82,9 +83,12 @@ $(eval $(call stage_key,route,Routing,\
 $(eval $(call stage_key,eco,Routing repair,\
   $(DETAIL_ROUTED) flow/eco_antenna.tcl flow/padding.tcl flow/supplies.tcl,\
   $(DETAIL_ROUTED)))
-$(eval $(call stage_key,clock_repair,Routing repair,\
-  $(ANTENNA_REPAIRED) flow/clock_repair.tcl flow/tree_nets.tcl,\
+$(eval $(call stage_key,eco_electrical,Routing repair,\
+  $(ANTENNA_REPAIRED) flow/extract.tcl flow/eco_electrical.tcl flow/padding.tcl flow/supplies.tcl,\
   $(ANTENNA_REPAIRED)))
+$(eval $(call stage_key,clock_repair,Routing repair,\
+  $(ECO_REPAIRED) flow/clock_repair.tcl flow/tree_nets.tcl,\
+  $(ECO_REPAIRED)))
 $(eval $(call stage_key,final,Routing,\
   $(ROUTED) $(RESULTS)/5_route.sdc,\
   $(ROUTED)))
@@ -129,11 +133,19 @@ $(DETAIL_ROUTED): $(STAMPS)/route.key
 $(ANTENNA_REPAIRED): $(STAMPS)/eco.key
 	$(ORFS) do-5_3_fillcell
 
-# Tree nets that detailed routing or the antenna repair moved off Metal4
-# and Metal5 are routed again alone, in a session of their own.
+# Slew and capacitance are repaired on extracted wires, in a session of
+# its own.
+$(ECO_REPAIRED): $(STAMPS)/eco_electrical.key
+	RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -threads 8 -exit flow/extract.tcl 2>&1 \
+	  | tee $(LOGS)/5_4_extract.log
+	FLOW_DIR=flow RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
+	  openroad -no_init -no_splash -threads 8 -exit flow/eco_electrical.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+
+# Tree nets that the repairs' detailed routing moved off Metal4 and
+# Metal5 are routed again alone, in a session of their own.
 $(ROUTED): $(STAMPS)/clock_repair.key
 	FLOW_DIR=flow RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  openroad -no_init -no_splash -threads 8 -exit flow/clock_repair.tcl 2>&1 | tee $(LOGS)/5_4_clock_repair.log
+	  openroad -no_init -no_splash -threads 8 -exit flow/clock_repair.tcl 2>&1 | tee $(LOGS)/5_5_clock_repair.log
 	$(ORFS) do-5_route.sdc
 
 # The final report writes 6_final.odb before it deletes the routing

@@ -26,6 +26,7 @@ P3     bd85c38     detailed placement  +0.04      0.00    -0.66 (slow)    n/a   
 P4     0496c64     detailed placement  +0.10      0.00    -0.61 (slow)    14.1% est.  n/a    1,431,465    `05-placement-pairs-scan.rst`
 R1     662112c     GDS, sign-off       +0.128     0.00    -0.203 (slow)   0           0      1,659,486    `06-first-routed-run.rst`
 R2     6c441fd     GDS, sign-off       +0.136     0.00    +0.050          0           0      1,668,321    `07-second-routed-run.rst`
+R3     3769092     GDS, sign-off       +0.187     0.00    +0.054          0           0      1,685,353    `08-third-routed-run.rst`
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
