@@ -3,11 +3,11 @@
 # Tree nets that routing moved off Metal4 and Metal5
 # ============================================================
 
-# A session of its own after the antenna repair. Detailed routing and
-# the antenna repair rip up a few tree nets where they clear violations,
+# A session of its own after the antenna and electrical repairs. Their
+# detailed routing rips up a few tree nets where it clears violations,
 # and route them again with Metal2 and Metal3 in reach. Those nets lose
 # their wires here and are routed once more alone on Metal4 and Metal5.
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(RESULTS_DIR)/5_4_eco.odb
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/tree_nets.tcl
 
