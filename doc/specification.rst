@@ -370,6 +370,14 @@ cycles with the quiet cycles around ``BIST_EN``. The test runs on the ungated
 clock and holds the datapath gate open while it is busy. The wrapper asserts
 that the functional ports stay idle while the test owns the macro.
 
+The memory test has a fault run of its own, outside the sign-off bench because
+it changes cells of the kit's macro model between clock edges. It places a cell
+stuck at 0 in the lane 1 verifier history (word 0x5A, bit 13) and a cell that
+cannot rise in the lane 2 decoder history (word 0xC3, bit 27), then in a second
+test a coupling fault in the lane 3 decoder history, by which a rise in word
+0x10 clears bit 4 of word 0x20, and checks through the ring that exactly the
+lanes with a fault read mbist_fail.
+
 -----------------------------------
 6  Clocks, resets and modes
 -----------------------------------
@@ -524,8 +532,10 @@ measured figure. After the literal pairs of section 4.3, run P4 measured
 75,216 logic cells and placed 86,119. LANES stays at 4, because three lanes cannot deliver 4 bytes
 per cycle and five lanes lie farther from the size. No unit is padded or cut
 to reach a size, and every unit, FIFO and counter is built at full size. The
-measured count is above the 62,000 cells that the limits give as the ceiling
-of the planned size, which stands as an open item.
+first estimate was about 31,000 placed cells. The planned size in the limits
+is twice that, 62,000 cells, and sign-off's size check allows up to 1.5 times
+the planned size in synthesized cells (93,000). The frozen RTL synthesizes to
+81,957 cells (75,169 logic cells), which passes that check.
 
 ----------------
 8  Floorplan
@@ -535,10 +545,10 @@ of the planned size, which stands as an open item.
 ~~~~~~~~~~~~
 
 The block lies between the read formatter to the north and the buffer manager
-to the south, as a 4:1 rectangle at 52% starting utilization. The outline is
-fixed at RTL freeze (section 10) from the measured area of the synthesized
+to the south, as a 4:1 rectangle at 52% starting utilization. The outline was
+derived at RTL freeze (section 10) from the measured area of the synthesized
 netlist, with the scan flops and tie cells that the floorplan step counts. The
-table below gives the steps, with the figures of run P4.
+table below gives the derivation, with the figures of run P4.
 
 =========================  =====================================================  ===============
 Step                       Working                                                Result
@@ -558,9 +568,13 @@ die                        core with 6.72 um and 7.56 um edge margins           
 die area                   4,052.16 x 1,013.04                                    4.105 mm2
 =========================  =====================================================  ===============
 
-The core utilization at the floorplan is 52.05%. The estimate of section 7
-(31,000 cells, 3.446 mm2 of core) was about 2.4 times short in cell count, and
-section 7 gives the measured size.
+The die and core in the table are set in the flow as ``DIE_AREA`` and
+``CORE_AREA``. The floorplan step reports the utilization that the netlist
+gives in that core, 52.05% at freeze, and stops when it is above 53%, one
+point over the target. A netlist that grows by more than about 2% therefore
+needs a new outline. The estimate of section 7 (31,000 cells, 3.446 mm2 of
+core) was about 2.4 times short in cell count, and section 7 gives the
+measured size.
 
 8.2  Slots, rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -638,14 +652,15 @@ the trunk then halves along the band's centre line, to the quarter points and
 on to one node per lane, so that every lane node is reached over the same length.
 All trunk buffers are ``sg13g2_buf_16``.
 
-Each lane node drives the lane's datapath gate and two taps, a quarter slot
-either side of the lane's centre. A tap is a buffer followed by two
-``sg13g2_dlygate4sd3_1`` delay cells. The registers on the free-running clock
-hang below the tap nearest to them, and the other clock gates on ``clk`` (the
-counter groups) take the tap buffer ahead of the delay cells. The delay cells
-bring the free-running registers level with the gated ones, which sit a
-gate, a buffer and a deeper tree below the lane node. A delay cell drives
-nothing but the next cell, because a long wire on its output slows it by
+Each lane node drives three buffers: one for the lane's datapath gate and one
+for each of two taps, a quarter slot either side of the lane's centre. A tap is
+a buffer followed by two ``sg13g2_dlygate4sd3_1`` delay cells. The registers on
+the free-running clock hang below the tap nearest to them. The delay cells bring
+them level with the gated registers, which sit a buffer, a gate, a second buffer
+and a deeper tree below the lane node. The other clock gates on ``clk`` (the
+counter groups) drive a shallow tree each, so they take their clock from a
+buffer between the two delay cells. A delay cell drives nothing but short
+wires to the cells beside it, because a long wire on its output slows it by
 about a nanosecond at slow.
 
 The lane's datapath gate drives a short delay cell (``sg13g2_dlygate4sd1_1``)
@@ -654,25 +669,30 @@ tree of the lane's registers. The macros are therefore clocked ahead of the
 registers by the depth of that tree, which gives the lead of section 5.4. The
 tree builder grows a tree below each tap, each gated net and ``ring_clk``, with
 clusters of at most 8 sinks, and leaves the trunk and the macro nets as they
-are. Every clock net above the last level into flops and clock gates is routed
-on Metal4 and Metal5 only, apart from pin access, which the global router's
-clock layer range gives.
+are. Where the builder leaves a register or gate on a net that also drives its
+buffers, the flow moves those sinks behind a buffer of their own, so that every
+net above the last level drives buffers, inverters or delay cells only.
+
+The nets above the last level are routed in a pass of their own ahead of the
+signal nets, with the router's layers narrowed to Metal4 and Metal5, so that
+they reach their pins by stacked vias (section 9). Detailed routing rips up a
+few of them to clear violations (16 in run R4), and a second pass after the
+antenna and electrical repairs routes those again in the same way.
 
 The table below gives the clock arrivals at the registers, from the
-project's clock report on the final database of run R2 with sign-off's
+project's clock report on the final database of run R4 with sign-off's
 extracted parasitics. The lead is judged at the slow corner only.
 
 =========  ==========  ==========  ==========  ===============
 Corner     clk min     clk mean    clk max     macro lead
 =========  ==========  ==========  ==========  ===============
-slow       1.76 ns     2.90 ns     3.31 ns     0.92 to 1.03 ns
-fast       0.78 ns     1.26 ns     1.47 ns     0.43 to 0.49 ns
+slow       2.58 ns     3.07 ns     3.48 ns     0.95 to 1.07 ns
+fast       1.14 ns     1.33 ns     1.51 ns     0.44 to 0.50 ns
 =========  ==========  ==========  ==========  ===============
 
-The earliest registers are the counters behind the counter group gates, and
-they are 1.07 ns ahead of the mean of the port registers at slow, which
-breaks the 0.5 ns port skew limit at the scan outputs. Their gates must move
-between the two delay cells, behind a buffer of their own.
+With the counter gates between the delay cells, the port registers of run R4
+lie within 0.32 ns of the mean arrival at slow, 0.21 ns at typical and
+0.17 ns at fast, against the 0.5 ns limit.
 
 ------------------------------
 9  Manufacturability rules
@@ -691,11 +711,21 @@ installed kit at build time:
 Signals use Metal1 to Metal5, and the power grid Metal5 and TopMetal1. Each
 rule must report zero violations on the final routed database.
 
+The clock layer rule covers every net of ``clk`` and ``ring_clk`` that drives a
+buffer, inverter or delay cell which passes the clock on to a loaded net. A net
+that drives only the clock pins of flops, latches, clock gates and macros, or
+buffers left with an open output as dummy loads, is a last-level net and may use
+any routing layer. Pin access is a Metal1 to Metal3 piece, or a via below
+Metal4, that lies wholly within 1 um of one of the net's own pins, which is room
+for a via stack moved to the nearest free track and no more. In run R4,
+1,485 of the 4,108 clock nets are above the last level, and none of them
+leaves Metal4 and Metal5 away from its pins.
+
 -------------------
 10  RTL freeze
 -------------------
 
-The RTL is frozen at the version that runs R1 and R2 implement, and the outline of
+The RTL is frozen at the version that runs R1 to R4 implement, and the outline of
 section 8.1 is fixed with it. A later RTL change needs a reason from a report, a
 review or a failing test, and the change and its reason are recorded with the
 run that covers it. From freeze on, CI also measures the testbench's line and

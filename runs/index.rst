@@ -27,11 +27,12 @@ P4     0496c64     detailed placement  +0.10      0.00    -0.61 (slow)    14.1% 
 R1     662112c     GDS, sign-off       +0.128     0.00    -0.203 (slow)   0           0      1,659,486    `06-first-routed-run.rst`
 R2     6c441fd     GDS, sign-off       +0.136     0.00    +0.050          0           0      1,668,321    `07-second-routed-run.rst`
 R3     3769092     GDS, sign-off       +0.187     0.00    +0.054          0           0      1,685,353    `08-third-routed-run.rst`
+R4     b9a8fc6     GDS, sign-off       +0.187     0.00    +0.054          0           0      1,685,367    `09-fourth-routed-run.rst`
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
 of tiles over capacity), not a global route. From R1 on, timing is sign-off's
 on extracted parasitics with the clock tree built, the overflow is the global
 router's, DRC counts the markers of the kit's deck, and the area includes
-the clock tree, repair, diode and tie cells. The RTL commit of R1 is the
-commit of its flow, and its RTL is that of B4.
+the clock tree, repair, diode and tie cells. The RTL commit of R1 to R4 is the
+commit of its flow, and their RTL is that of B4.

@@ -1,15 +1,16 @@
 name,figure,value
 sldc,bench_bytes_per_cycle,4.8966
-sldc,cell_area_um2,1.66832e+06
+sldc,bench_verify_latency_cycles,5
+sldc,cell_area_um2,1.68537e+06
 sldc,core_area_um2,4.03032e+06
 sldc,die_area_um2,4.105e+06
 sldc,excepted_endpoints,26568
 sldc,exceptions,20
-sldc,hold_slack_ns,0.050427
+sldc,hold_slack_ns,0.053765
 sldc,max_delays_ns,47.5
 sldc,period_ns,7.5
-sldc,power_mw,130.792
-sldc,setup_slack_ns,0.136478
+sldc,power_mw,132.591
+sldc,setup_slack_ns,0.186518
 sldc,synth_cells,81957
 sldc,timed_endpoints,77527
-sldc,wire_length_um,5.0507e+06
+sldc,wire_length_um,5.05228e+06
