@@ -28,6 +28,7 @@ R1     662112c     GDS, sign-off       +0.128     0.00    -0.203 (slow)   0     
 R2     6c441fd     GDS, sign-off       +0.136     0.00    +0.050          0           0      1,668,321    `07-second-routed-run.rst`
 R3     3769092     GDS, sign-off       +0.187     0.00    +0.054          0           0      1,685,353    `08-third-routed-run.rst`
 R4     b9a8fc6     GDS, sign-off       +0.187     0.00    +0.054          0           0      1,685,367    `09-fourth-routed-run.rst`
+1.0    b9a8fc6     release sign-off    +0.187     0.00    +0.054          0           0      1,685,367    `10-release.rst`
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
