@@ -163,10 +163,14 @@ cells: $(RESULTS)/1_synth.odb
 # Checks
 # ------------------------------------------------------------
 
-.PHONY: bench early check-floorplan check-place check-scan check-fault check-scan-fault ci clean-flow
+.PHONY: bench bench-eco1 early check-floorplan check-place check-scan check-fault check-scan-fault ci clean-flow
 
 bench:
 	signoff run signoff/sldc.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
+
+# The ECO's patched RTL and bench, from the patches in eco/.
+bench-eco1: eco1-sources
+	signoff run signoff/sldc_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench-eco1
 
 early: $(GLOBAL_PLACED)
 	signoff run signoff/sldc.toml --early $(GLOBAL_PLACED) --out $(BUILD)/signoff/ci-early
@@ -197,6 +201,7 @@ picture: $(PLACED)
 ci:
 	status=0; \
 	$(MAKE) bench || status=1; \
+	$(MAKE) bench-eco1 || status=1; \
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) check-mbist-faults || status=1; \
 	$(MAKE) ci-flow early check-floorplan check-scan || status=1; \
@@ -268,36 +273,47 @@ check-mbist-faults-fault: $(MBIST_BIN)
 # ------------------------------------------------------------
 
 .PHONY: check-routed check-rules check-utilization check-rail-taps check-clocks \
-        check-current check-scan-final check-routed-fault
+        check-current check-scan-final check-reset-final check-routed-fault
 
 SIGNOFF_DIR := $(BUILD)/signoff/sldc
 OPENROAD    := openroad -no_init -no_splash -threads 4 -exit
 
-check-rules: $(GDS)
-	ODB=$(FINAL) SDC=$(RESULTS)/6_final.sdc $(OPENROAD) scripts/check_rules.tcl
+# The checks read release 1.0's database unless these name another.
+CHECK_ODB     ?= $(FINAL)
+CHECK_GDS     ?= $(GDS)
+CHECK_SDC     ?= $(RESULTS)/6_final.sdc
+CHECK_SIGNOFF ?= $(SIGNOFF_DIR)
+CHECK_RTL     ?= rtl
+CHECK_OUT     ?= $(BUILD)
 
-check-utilization: $(GDS)
-	ODB=$(FINAL) $(OPENROAD) scripts/check_utilization.tcl
+check-rules: $(CHECK_GDS)
+	ODB=$(CHECK_ODB) SDC=$(CHECK_SDC) $(OPENROAD) scripts/check_rules.tcl
 
-check-rail-taps: $(GDS)
-	ODB=$(FINAL) $(OPENROAD) scripts/check_rail_taps.tcl
+check-utilization: $(CHECK_GDS)
+	ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_utilization.tcl
+
+check-rail-taps: $(CHECK_GDS)
+	ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_rail_taps.tcl
 
 # One corner a session, with sign-off's extraction where a run has made it.
-check-clocks: $(GDS)
+check-clocks: $(CHECK_GDS)
 	for corner in slow fast; do \
-	  spef=$$(ls $(SIGNOFF_DIR)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
-	  CORNER=$$corner ODB=$(FINAL) SDC=$(RESULTS)/6_final.sdc SPEF=$$spef \
-	    $(OPENROAD) scripts/clock_report.tcl | tee $(BUILD)/clock_report_$$corner.txt; \
+	  spef=$$(ls $(CHECK_SIGNOFF)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
+	  CORNER=$$corner ODB=$(CHECK_ODB) SDC=$(CHECK_SDC) SPEF=$$spef \
+	    $(OPENROAD) scripts/clock_report.tcl | tee $(CHECK_OUT)/clock_report_$$corner.txt; \
 	done
 
 # Reads the supply currents of the last sign-off run.
-check-current: $(GDS)
-	ODB=$(FINAL) CURRENT_DIR=$(SIGNOFF_DIR)/ir $(OPENROAD) scripts/check_current_density.tcl
+check-current: $(CHECK_GDS)
+	ODB=$(CHECK_ODB) CURRENT_DIR=$(CHECK_SIGNOFF)/ir $(OPENROAD) scripts/check_current_density.tcl
 
-check-scan-final: $(GDS)
-	scripts/check_scan_shift --db $(FINAL) --chains $(BUILD)/scan/chains.txt --work $(BUILD)/scan/shift-final
+check-scan-final: $(CHECK_GDS)
+	scripts/check_scan_shift --db $(CHECK_ODB) --chains $(BUILD)/scan/chains.txt --work $(CHECK_OUT)/scan/shift-final
 
-check-routed: check-rules check-utilization check-rail-taps check-clocks check-current check-scan-final check-reset
+check-reset-final:
+	bash scripts/check_reset_x.sh $(CHECK_RTL) $(CHECK_OUT)/reset_x
+
+check-routed: check-rules check-utilization check-rail-taps check-clocks check-current check-scan-final check-reset-final
 
 check-routed-fault: $(GDS)
 	ODB=$(FINAL) SDC=$(RESULTS)/6_final.sdc $(OPENROAD) tests/rules_fault.tcl
@@ -345,16 +361,43 @@ check-views-fault:
 
 .PHONY: signoff
 
-# The whole flow from this checkout to GDS, the sign-off command, then the
-# project's own checks and the views. Every step runs even when one
-# before it fails, so that one run reports all of them. RECORD=--record
-# renews runs/signoff.csv after a change that moves the figures.
+# Both releases from this checkout to GDS, the sign-off command on each
+# level, then the project's own checks and the views of each database.
+# Every step runs even when one before it fails, so that one run reports
+# all of them. RECORD=--record renews runs/signoff.csv after a change
+# that moves the figures.
+ECO1_SIGNOFF_DIR := $(BUILD)/signoff/sldc_eco1
+ECO1_CHECKS      := CHECK_ODB=$(ECO1_FINAL) CHECK_GDS=$(ECO1_GDS) CHECK_SDC=$(ECO1_RESULTS)/6_final.sdc \
+                    CHECK_SIGNOFF=$(ECO1_SIGNOFF_DIR) CHECK_RTL=$(ECO1_SRC)/rtl CHECK_OUT=$(ECO1)
+ECO1_VIEWS       := VIEWS=$(BUILD)/views-1.1 VIEW_ODB=$(ECO1_FINAL) VIEW_GDS=$(ECO1_GDS) \
+                    VIEW_SPEF_DIR=$(ECO1_SIGNOFF_DIR)/parasitics
+
+.PHONY: signoff signoff-eco1 check-routed-eco1 views-eco1 check-views-eco1
+
 signoff:
 	status=0; \
 	$(MAKE) final || status=1; \
 	signoff run signoff/sldc.toml $(RECORD) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k check-routed views check-views || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
 	exit $$status
+
+signoff-eco1:
+	status=0; \
+	$(MAKE) eco1 || status=1; \
+	signoff run signoff/sldc_eco1.toml $(RECORD) --out $(ECO1_SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k check-routed-eco1 views-eco1 check-views-eco1 || status=1; \
+	exit $$status
+
+check-routed-eco1:
+	@mkdir -p $(ECO1)
+	$(MAKE) -k check-routed $(ECO1_CHECKS)
+
+views-eco1:
+	$(MAKE) views $(ECO1_VIEWS)
+
+check-views-eco1:
+	$(MAKE) check-views $(ECO1_VIEWS)
 
 # ------------------------------------------------------------
 # Reference model
@@ -365,3 +408,94 @@ signoff:
 model:
 	python3 model/generate_cases.py --out tests/cases
 	python3 model/check_model.py
+
+# ------------------------------------------------------------
+# Functional ECO 1 (release 1.1)
+# ------------------------------------------------------------
+
+# Release 1.0's RTL and flow stay as they are. The ECO's RTL and bench
+# are patched copies in $(ECO1)/src, resynthesized with 1.0's synthesis
+# settings as the flow variant eco1, and the change is taken into 1.0's
+# routed database by the scripts in eco/.
+
+.PHONY: eco1-sources eco1-synth
+
+ECO1          := $(BUILD)/eco1
+ECO1_SRC      := $(ECO1)/src
+ECO1_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO1_RESULTS  := $(WORK)/results/ihp-sg13g2/sldc/eco1
+ECO1_REPORTS  := $(WORK)/reports/ihp-sg13g2/sldc/eco1
+ECO1_LOGS     := $(WORK)/logs/ihp-sg13g2/sldc/eco1
+ECO1_RTL      := $(ECO1_SRC)/rtl/sldc_pkg.sv \
+                 $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(filter-out rtl/sldc_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# The copy is made afresh each time and only files whose content moved
+# are replaced, so that their dates stay otherwise.
+eco1-sources:
+	rm -rf $(ECO1)/src.new && mkdir -p $(ECO1)/src.new $(ECO1_SRC)
+	cp -r rtl tb $(ECO1)/src.new/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --quiet -d $(ECO1)/src.new < $$patch; \
+	done
+	rsync -rc --delete $(ECO1)/src.new/ $(ECO1_SRC)/
+	rm -rf $(ECO1)/src.new
+
+$(eval $(call stage_key,eco1_synth,Synthesis,$(ECO1_RTL) constraints/sldc_func.sdc,eco1-sources))
+
+eco1-synth: $(ECO1_RESULTS)/1_synth.odb
+$(ECO1_RESULTS)/1_synth.odb: $(STAMPS)/eco1_synth.key
+	$(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO1_RTL))" \
+	  do-yosys-canonicalize do-yosys do-1_synth
+
+.PHONY: eco1-cones eco1-route eco1-final eco1
+
+ECO1_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO1_PATCH   := $(ECO1)/patch.tcl
+ECO1_EDITED  := $(ECO1_RESULTS)/5_4_eco.odb
+ECO1_ROUTED  := $(ECO1_RESULTS)/5_route.odb
+ECO1_FINAL   := $(ECO1_RESULTS)/6_final.odb
+ECO1_GDS     := $(ECO1_RESULTS)/6_final.gds
+
+$(eval $(call stage_key,eco1_cones,ECO,\
+  $(RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v $(FINAL) eco/cones.py eco/instances.tcl,\
+  $(ECO1_RESULTS)/1_synth.odb $(GDS)))
+$(eval $(call stage_key,eco1_edit,ECO,\
+  $(FINAL) $(RESULTS)/6_final.sdc $(ECO1_PATCH) eco/eco1.tcl flow/padding.tcl flow/supplies.tcl,\
+  $(ECO1_PATCH)))
+$(eval $(call stage_key,eco1_clock_repair,ECO,\
+  $(ECO1_EDITED) flow/clock_repair.tcl flow/tree_nets.tcl,\
+  $(ECO1_EDITED)))
+$(eval $(call stage_key,eco1_final,ECO,$(ECO1_ROUTED),$(ECO1_ROUTED)))
+
+# The changed registers' cones are read from both netlists and proved
+# with Yosys, and the patch names 1.0's nets by the pins that stand in
+# the routed database.
+eco1-cones: $(ECO1_PATCH)
+$(ECO1_PATCH): $(STAMPS)/eco1_cones.key
+	@mkdir -p $(ECO1)/cones
+	ODB=$(FINAL) OUT=$(ECO1)/instances.txt openroad -no_init -no_splash -exit eco/instances.tcl
+	python3 eco/cones.py --old $(RESULTS)/1_2_yosys.v --new $(ECO1_RESULTS)/1_2_yosys.v \
+	  --standing $(ECO1)/instances.txt --liberty $(ECO1_LIBERTY) --work $(ECO1)/cones \
+	  --patch $@ --report $(ECO1)/cones.txt
+
+# The edit runs on 1.0's final database; the tree nets that its routing
+# moved off Metal4 and Metal5 are then routed again by 1.0's own stage.
+eco1-route: $(ECO1_ROUTED)
+$(ECO1_EDITED): $(STAMPS)/eco1_edit.key
+	@mkdir -p $(ECO1_LOGS) $(ECO1_REPORTS)
+	START_DB=$(FINAL) START_SDC=$(RESULTS)/6_final.sdc PATCH=$(ECO1_PATCH) ECO_RECORD=$(ECO1)/changes.txt \
+	  FLOW_DIR=flow RESULTS_DIR=$(ECO1_RESULTS) REPORTS_DIR=$(ECO1_REPORTS) \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  openroad -no_init -no_splash -threads 8 -exit eco/eco1.tcl 2>&1 | tee $(ECO1_LOGS)/5_4_eco1.log
+
+$(ECO1_ROUTED): $(STAMPS)/eco1_clock_repair.key
+	FLOW_DIR=flow RESULTS_DIR=$(ECO1_RESULTS) REPORTS_DIR=$(ECO1_REPORTS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  openroad -no_init -no_splash -threads 8 -exit flow/clock_repair.tcl 2>&1 | tee $(ECO1_LOGS)/5_5_clock_repair.log
+
+# 1.0's final steps, as the flow variant eco1.
+eco1-final: $(ECO1_GDS)
+$(ECO1_GDS): $(STAMPS)/eco1_final.key
+	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_1_grt.sdc
+	$(ORFS) FLOW_VARIANT=eco1 do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+eco1: $(ECO1_GDS)

@@ -432,12 +432,14 @@ value that each lane has adopted.
 6.3  Counters
 ~~~~~~~~~~~~~
 
-Each lane has five counters on the ungated clock, listed below.
+Each lane has five counters on the ungated clock, listed below for release
+1.1. Release 1.0 also counts a file mark result (kind 1) with ``stat_ok`` = 1
+in count_ok.
 
 ==========  ==================================================
 Counter     Counts one for each
 ==========  ==================================================
-count_ok    result of kind 0 or 1 with ``stat_ok`` = 1
+count_ok    result of kind 0 with ``stat_ok`` = 1
 count_crc   result with ``stat_crc_err`` = 1
 count_cmp   result with ``stat_cmp_err`` = 1
 count_fmt   result with ``stat_fmt_err`` = 1

@@ -473,11 +473,24 @@ its own gate. A lane's enable state, its boundary logic, its counters and both
 handshakes stay on the ungated clock, so a disabled lane still counts its
 dropped beats, answers a capture and adopts a new configuration.
 
-The datapath gate closes only when the lane's tape buffer, token queue, copy
-engine and verifier pipelines, packer FIFO and status queue are all empty and
-all 4 status credits are back. A result still in the verifier pipeline
-therefore always reaches the status port. An enable opens the gate at once on
-an idle lane, and the memory test opens it while it runs.
+The datapath gate passes the rising edge that ends a cycle when any of the
+conditions below holds in that cycle, and stops the lane's datapath clock
+otherwise:
+
+- the lane has adopted enable = 1 (Multangular-SLDC Interface, section 6.4),
+- the lane has a data set open at its input,
+- the distributor writes a word or an orphan into the lane's tape buffer,
+- the tape buffer, token queue, copy engine or verifier pipelines or packer
+  FIFO hold anything, or fewer than all 4 status credits are back,
+- the memory test runs.
+
+An enabled lane thus keeps its clock while it is idle, and the clock stops
+only on a lane that is disabled and idle. A lane disabled with a data set open
+runs until the data set has left the lane and its last result has been driven,
+because a result in the status queue still holds its credit. A beat dropped
+for a disabled lane does not start the clock. An enable opens the gate at once
+on an idle lane. From release 1.1, assertions in ``sldc_lane`` check both
+directions at the gate output in every bench run.
 
 6.6  Scan
 ~~~~~~~~~

@@ -1,0 +1,347 @@
+# ============================================================
+# eco1.tcl
+# Functional ECO 1 on release 1.0's routed database
+# ============================================================
+
+read_db $::env(START_DB)
+set block [ord::get_db_block]
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty ${sram_lib}_slow_1p08V_125C.lib
+read_sdc $::env(START_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+source $::env(PATCH)
+
+# ------------------------------------------------------------
+# References
+# ------------------------------------------------------------
+
+# Every 1.0 net that the patch names is found before anything changes.
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 960 "ECO: no instance $name in the start database."
+  }
+  return $inst
+}
+
+proc resolve {reference} {
+  lassign $reference kind name pin
+  if {$kind eq "new"} {
+    return [list new $name]
+  }
+  set iterm [[find_inst $name] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 961 "ECO: pin $name/$pin has no net."
+  }
+  return [list net [$iterm getNet]]
+}
+
+set cells {}
+foreach cell $eco_cells {
+  lassign $cell name master pins
+  set connections {}
+  foreach connection $pins {
+    lappend connections [list [lindex $connection 0] [resolve [lrange $connection 1 end]]]
+  }
+  lappend cells [list $name $master $connections]
+}
+
+set endpoints {}
+foreach endpoint $eco_reconnect {
+  lassign $endpoint name pin reference
+  lappend endpoints [list [find_inst $name] $pin [resolve $reference]]
+}
+
+# ------------------------------------------------------------
+# New gates
+# ------------------------------------------------------------
+
+proc net_of {target} {
+  lassign $target kind value
+  if {$kind eq "net"} {
+    return $value
+  }
+  set block [ord::get_db_block]
+  set net [$block findNet $value]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $value]
+  }
+  return $net
+}
+
+set db [ord::get_db]
+set added {}
+set is_added {}
+foreach cell $cells {
+  lassign $cell name master connections
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  foreach connection $connections {
+    lassign $connection pin target
+    [$inst findITerm $pin] connect [net_of $target]
+  }
+  lappend added $inst
+  dict set is_added $name 1
+}
+
+# ------------------------------------------------------------
+# Changed endpoints
+# ------------------------------------------------------------
+
+set touched {}
+set orphans {}
+foreach endpoint $endpoints {
+  lassign $endpoint inst pin target
+  set iterm [$inst findITerm $pin]
+  lappend orphans [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [net_of $target]
+  dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  utl::info FLW 962 "ECO: [$inst getName]/$pin now on [[$iterm getNet] getName]."
+}
+
+# ------------------------------------------------------------
+# Dead gates
+# ------------------------------------------------------------
+
+# A net whose loads are gone, or are only antenna diodes, is dead, and so
+# is the gate that drives it unless it is a register, a clock gate or a
+# macro. The sweep walks back through the inputs of every removed gate.
+proc live_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    incr loads
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+proc sweepable {inst} {
+  set master [$inst getMaster]
+  if {![$master isCore]} {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return [expr {![regexp {sg13g2_(s?df|dl|s?lgcp|antennanp)} [$master getName]]}]
+}
+
+set removed {}
+while {[llength $orphans] > 0} {
+  set net [lindex $orphans 0]
+  set orphans [lrange $orphans 1 end]
+  if {[live_loads $net] > 0} {
+    dict set touched [$net getName] $net
+    continue
+  }
+  set drivers {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      lappend diodes [$iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1 || ![sweepable [lindex $drivers 0]]} {
+    utl::error FLW 963 "ECO: dead net [$net getName] has no removable driver."
+  }
+  set driver [lindex $drivers 0]
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL" && [lsearch -exact $orphans $input] < 0} {
+      lappend orphans $input
+    }
+  }
+  foreach inst [concat $driver $diodes] {
+    lappend removed [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
+    odb::dbInst_destroy $inst
+  }
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+}
+foreach entry $removed {
+  utl::info FLW 964 "ECO: removed [lindex $entry 0] ([lindex $entry 1])."
+}
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+
+# Each new gate starts at the centre of the cells on its nets that stand
+# or already have a place, and legalization moves only the new gates.
+set unplaced $added
+set located {}
+while {[llength $unplaced] > 0} {
+  set waiting {}
+  foreach inst $unplaced {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $is_added [$neighbour getName]] && ![dict exists $located [$neighbour getName]]} continue
+        lassign [$neighbour getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      lappend waiting $inst
+      continue
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    dict set located [$inst getName] 1
+  }
+  if {[llength $waiting] == [llength $unplaced]} {
+    utl::error FLW 965 "ECO: [llength $waiting] new gates have no placed neighbour."
+  }
+  set unplaced $waiting
+}
+
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_added [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source $::env(FLOW_DIR)/padding.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------
+# Routing of the changed nets
+# ------------------------------------------------------------
+
+# The changed nets get guides of their own, and every other net's guides
+# are set aside, so the router routes only them and keeps every other
+# wire.
+proc route_nets {nets} {
+  set block [ord::get_db_block]
+  set saved_guides {}
+  foreach net [$block getNets] {
+    if {[dict exists $nets [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net clearGuides
+      grt::add_net_to_route $net
+      continue
+    }
+    foreach guide [$net getGuides] {
+      lappend saved_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                              [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+  }
+
+  global_route
+  detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt
+
+  foreach guide $saved_guides {
+    lassign $guide net layer via_layer box congested on_term jumper
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsConnectedToTerm $on_term
+    $restored setIsJumper $jumper
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 966 "ECO: net [$net getName] has no wires after routing."
+    }
+  }
+}
+
+utl::info FLW 967 "ECO: [llength $added] gates added, [llength $removed] cells removed, [dict size $touched] nets routed again."
+route_nets $touched
+
+# Rerouted nets can break the antenna rule again: diodes go on them, and
+# the nets that gained one are routed again the same way.
+set violations [check_antennas]
+set round 0
+while {$violations > 0 && $round < 3} {
+  set diodes_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set diodes_before [$inst getName] 1
+  }
+  repair_antennas
+  set repaired {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $diodes_before [$inst getName]]} continue
+    lappend added $inst
+    dict set is_added [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set repaired [$net getName] $net
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $is_added [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  route_nets $repaired
+  set violations [check_antennas]
+  incr round
+  utl::info FLW 968 "ECO: antenna violations after repair round $round: $violations nets."
+}
+if {$violations > 0} {
+  utl::error FLW 969 "ECO: $violations nets still break the antenna rule."
+}
+
+# ------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------
+
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+source $::env(FLOW_DIR)/supplies.tcl
+
+# ------------------------------------------------------------
+# Record
+# ------------------------------------------------------------
+
+set record [open $::env(ECO_RECORD) w]
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts $record [format "added    %-60s %-18s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] \
+                  [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+foreach entry $removed {
+  lassign $entry name master location
+  puts $record [format "removed  %-60s %-18s %9.2f %9.2f" $name $master \
+                  [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+}
+foreach name [lsort [dict keys $touched]] {
+  puts $record "rerouted $name"
+}
+close $record
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
