@@ -384,7 +384,7 @@ signoff:
 
 signoff-eco1:
 	status=0; \
-	$(MAKE) eco1 || status=1; \
+	$(MAKE) eco1 check-eco1-except || status=1; \
 	signoff run signoff/sldc_eco1.toml $(RECORD) --out $(ECO1_SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k check-routed-eco1 views-eco1 check-views-eco1 || status=1; \
 	exit $$status
@@ -499,3 +499,15 @@ $(ECO1_GDS): $(STAMPS)/eco1_final.key
 	$(ORFS) FLOW_VARIANT=eco1 do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 eco1: $(ECO1_GDS)
+
+# The frozen-placement exceptions of the sign-off configuration are the
+# cells that the ECO removed; check-eco1-except holds the committed list
+# to the record of the last ECO run, and eco1-except renews it.
+.PHONY: eco1-except check-eco1-except
+
+eco1-except: $(ECO1_EDITED)
+	python3 eco/frozen_except.py --changes $(ECO1)/changes.txt --out signoff/sldc_eco1_except.toml
+
+check-eco1-except: $(ECO1_EDITED)
+	python3 eco/frozen_except.py --changes $(ECO1)/changes.txt --out $(ECO1)/except.toml
+	diff signoff/sldc_eco1_except.toml $(ECO1)/except.toml

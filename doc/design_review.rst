@@ -98,3 +98,37 @@ No.  Failing case                                        Severity    Fix        
      data set sent to lane 2 before the reload arrives               applied.
      is decoded and reported.
 ===  ==================================================  ==========  ================================================  ========================================
+
+------------------------------
+2  Findings on release 1.0
+------------------------------
+
+Release 1.0 was reviewed after its sign-off, together with the change that
+became functional ECO 1. The findings below concern the mutant survivors of
+release 1.0 and its records. Rows 18 to 21 are covered in release 1.1, whose
+RTL and bench are release 1.0's with the patches in ``eco/``.
+
+===  ==================================================  ==========  ================================================  ========================================
+No.  Failing case                                        Severity    Fix                                               Covered by
+===  ==================================================  ==========  ================================================  ========================================
+18   Mutant 107 holds a lane's datapath clock gate       minor       The specification (section 6.5) states when the   assertions in ``sldc_lane`` (1.1),
+     open (``wr_valid`` stuck at 1 in ``clock_on``).                 datapath clock runs and that it stops only on a   which fail in 6 of the 12 bench runs
+     Only power changes, but the block is specified as               disabled, idle lane. Two assertions in the lane   with the fault written into the RTL.
+     clock-gated throughout.                                         check both directions at the gate output in       Sign-off's mutant runs remove
+                                                                     every bench run. No port shows the fault, so      assertions, so the mutant (106 in the
+                                                                     the port-level bench cannot catch it.             1.1 draw) still survives there.
+19   Mutants 16, 23 and 105 survive: a tape buffer       minor       No test. Mutant 16 writes the same word half a    runs/11-eco1.rst, survivor list of the
+     word gate clocked on the inverted edge, and two                 cycle early, and no reader uses a word before     1.1 draw (16, 23, 104)
+     registers without a reset.                                      the cycle after its write.
+                                                                     ``stage1_lead_reset`` (23) is written while the
+                                                                     lane is still held in reset by the synchronizer.
+                                                                     ``bus_dset`` (105) is read only together with
+                                                                     ``bus_select``, which is reset, and both load on
+                                                                     every edge.
+20   The README named commit ``b9a8fc6`` for release     minor       The README names ``370c8c2`` (tag ``v1.0``),      rebuild R5 from an empty ``build/``
+     1.0, where ``signoff/pending`` still held a row.                whose checkout has the same flow and nothing
+                                                                     pending.
+21   No rebuild from an empty ``build/`` followed the    minor       ``make signoff`` was run from an empty            rebuild R5 (runs/12-rebuild-1.0.rst)
+     last flow change of release 1.0.                                ``build/``, and its figures are compared with
+                                                                     R4's.
+===  ==================================================  ==========  ================================================  ========================================

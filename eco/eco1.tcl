@@ -16,6 +16,11 @@ source $platform/setRC.tcl
 
 source $::env(PATCH)
 
+# The global router starts from 1.0's guides, so that the changed nets
+# are routed around the wires that stay.
+source $::env(FLOW_DIR)/global_route.tcl
+global_route -start_incremental
+
 # ------------------------------------------------------------
 # References
 # ------------------------------------------------------------
@@ -229,76 +234,49 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+set out [open $::env(RESULTS_DIR)/5_4_1_eco1_touched.txt w]
+puts $out [join [lsort [dict keys $touched]] "\n"]
+close $out
+write_db $::env(RESULTS_DIR)/5_4_1_eco1_placed.odb
+
 # ------------------------------------------------------------
 # Routing of the changed nets
 # ------------------------------------------------------------
 
-# The changed nets get guides of their own, and every other net's guides
-# are set aside, so the router routes only them and keeps every other
-# wire.
-proc route_nets {nets} {
-  set block [ord::get_db_block]
-  set saved_guides {}
-  foreach net [$block getNets] {
-    if {[dict exists $nets [$net getName]]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      $net clearGuides
-      grt::add_net_to_route $net
-      continue
-    }
-    foreach guide [$net getGuides] {
-      lappend saved_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-                              [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    $net clearGuides
-  }
+utl::info FLW 967 "ECO: [llength $added] gates added, [llength $removed] cells removed, [dict size $touched] nets routed again."
+if {[info exists ::env(ECO_STOP_AT_PLACEMENT)]} {
+  exit
+}
 
-  global_route
-  detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt
-
-  foreach guide $saved_guides {
-    lassign $guide net layer via_layer box congested on_term jumper
-    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $restored setIsConnectedToTerm $on_term
-    $restored setIsJumper $jumper
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  foreach net [dict values $nets] {
-    if {[$net getWire] eq "NULL"} {
-      utl::error FLW 966 "ECO: net [$net getName] has no wires after routing."
-    }
+}
+global_route -end_incremental
+detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt
+foreach net [dict values $touched] {
+  if {[$net getWire] eq "NULL"} {
+    utl::error FLW 966 "ECO: net [$net getName] has no wires after routing."
   }
 }
 
-utl::info FLW 967 "ECO: [llength $added] gates added, [llength $removed] cells removed, [dict size $touched] nets routed again."
-route_nets $touched
-
-# Rerouted nets can break the antenna rule again: diodes go on them, and
-# the nets that gained one are routed again the same way.
+# Rerouted nets can break the antenna rule again. Diodes go on them, only
+# the diodes move in legalization, and the router runs again.
 set violations [check_antennas]
 set round 0
 while {$violations > 0 && $round < 3} {
-  set diodes_before [dict create]
+  set standing {}
   foreach inst [$block getInsts] {
-    dict set diodes_before [$inst getName] 1
+    dict set standing [$inst getName] 1
   }
   repair_antennas
-  set repaired {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $diodes_before [$inst getName]]} continue
-    lappend added $inst
-    dict set is_added [$inst getName] 1
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set repaired [$net getName] $net
-      }
-    }
-  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $is_added [$inst getName]]} continue
+    if {![dict exists $standing [$inst getName]]} {
+      lappend added $inst
+      continue
+    }
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -308,7 +286,7 @@ while {$violations > 0 && $round < 3} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  route_nets $repaired
+  detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco1_antenna_drc.rpt
   set violations [check_antennas]
   incr round
   utl::info FLW 968 "ECO: antenna violations after repair round $round: $violations nets."
