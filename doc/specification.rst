@@ -743,3 +743,17 @@ section 8.1 is fixed with it. A later RTL change needs a reason from a report, a
 review or a failing test, and the change and its reason are recorded with the
 run that covers it. From freeze on, CI also measures the testbench's line and
 branch coverage against 90%.
+
+Release 1.0 is the frozen RTL. Later changes are functional ECOs on its routed
+database, and its RTL and flow scripts stay as they are, so that the 1.0
+database can always be rebuilt. Each ECO keeps its RTL and testbench changes
+as patches in ``eco/``, which the Makefile applies to a copy of the 1.0
+sources. The ECOs are listed below.
+
+=======  =======  ==========================================================
+ECO      Release  Change
+=======  =======  ==========================================================
+1        1.1      ``count_ok`` counts results of kind 0 only (Multangular-SLDC
+                  Interface, section 6.3), and the lanes carry assertions on
+                  their datapath clock (section 6.5)
+=======  =======  ==========================================================

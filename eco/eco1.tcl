@@ -181,13 +181,32 @@ foreach entry $removed {
 # Placement
 # ------------------------------------------------------------
 
-# Each new gate starts at the centre of the cells on its nets that stand
-# or already have a place, and legalization moves only the new gates.
-set unplaced $added
-set located {}
-while {[llength $unplaced] > 0} {
-  set waiting {}
-  foreach inst $unplaced {
+# The new gates start at the centre of their lane's changed registers,
+# and then move, for a fixed number of rounds, to the mean position of the
+# cells on their nets. Nets of more than 10 pins do not pull. Legalization
+# then moves only the new gates.
+set centres {}
+foreach endpoint $endpoints {
+  set inst [lindex $endpoint 0]
+  regexp {^(.*/counters/)} [$inst getName] -> prefix
+  lassign [$inst getLocation] x y
+  dict lappend centres $prefix [list $x $y]
+}
+foreach inst $added {
+  regexp {^(.*/counters/)} [$inst getName] -> prefix
+  set sum_x 0
+  set sum_y 0
+  foreach point [dict get $centres $prefix] {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set count [llength [dict get $centres $prefix]]
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $added {
     set sum_x 0
     set sum_y 0
     set count 0
@@ -195,29 +214,74 @@ while {[llength $unplaced] > 0} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
       dict set touched [$net getName] $net
+      if {[llength [$net getITerms]] > 10} continue
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} continue
-        if {[dict exists $is_added [$neighbour getName]] && ![dict exists $located [$neighbour getName]]} continue
         lassign [$neighbour getLocation] x y
         incr sum_x $x
         incr sum_y $y
         incr count
       }
     }
-    if {$count == 0} {
-      lappend waiting $inst
-      continue
+    if {$count > 0} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     }
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $inst setPlacementStatus PLACED
-    dict set located [$inst getName] 1
   }
-  if {[llength $waiting] == [llength $unplaced]} {
-    utl::error FLW 965 "ECO: [llength $waiting] new gates have no placed neighbour."
-  }
-  set unplaced $waiting
 }
+
+# ------------------------------------------------------------
+# Fanout of the changed nets
+# ------------------------------------------------------------
+
+# The new cones come with synthesis' fanouts (up to 31 on the inverted
+# snapshot), and reused 1.0 nets gain loads. A changed net with more loads
+# than Liberty's fanout limit of 8 gets its loads in groups of at most 8,
+# from west to east, each behind a buffer at the group's centre.
+proc load_x {a b} {
+  return [expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}]
+}
+
+set fanout_limit  8
+set split_master  [$db findMaster sg13g2_buf_2]
+set split_nets    0
+foreach net [dict values $touched] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} continue
+  set loads [lsort -command load_x $loads]
+  set group 0
+  for {set first 0} {$first < [llength $loads]} {incr first $fanout_limit} {
+    set chunk [lrange $loads $first [expr {$first + $fanout_limit - 1}]]
+    set name "[$net getName]_eco1_split$group"
+    set output [odb::dbNet_create $block $name]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $chunk {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set buffer [odb::dbInst_create $block $split_master "${name}_buffer"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    dict set is_added [$buffer getName] 1
+    dict set touched $name $output
+    incr group
+  }
+  incr split_nets
+}
+utl::info FLW 972 "ECO: $split_nets changed nets split behind buffers."
 
 remove_fillers
 set locked {}
@@ -232,6 +296,54 @@ source $::env(FLOW_DIR)/padding.tcl
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------
+# Sizing of the new gates
+# ------------------------------------------------------------
+
+# Setup is repaired on placement estimates by sizing alone, with every
+# 1.0 cell held by dont_touch, so that only new gates change size. In the
+# first version, one nor4 of each lane's clock gate enable drove a long
+# wire at a 2.4 ns slew and missed by 0.76 ns.
+foreach inst [$block getInsts] {
+  if {![dict exists $is_added [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+repair_timing -setup -sequence "sizeup" -verbose
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_added [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Slack at the changed endpoints on placement estimates, for the log;
+# sign-off times the routed database.
+estimate_parasitics -placement
+set endpoint_pins {}
+foreach endpoint $endpoints {
+  lassign $endpoint inst pin
+  set name "[string map {"\\" ""} [$inst getName]]/$pin"
+  if {[catch {lappend endpoint_pins [get_pins $name]}]} {
+    utl::warn FLW 970 "ECO: no timing pin $name."
+  }
+}
+if {[llength $endpoint_pins] > 0} {
+  report_checks -path_delay max -to $endpoint_pins -format end -group_path_count 3
+  report_checks -path_delay min -to $endpoint_pins -format end -group_path_count 3
 }
 
 set out [open $::env(RESULTS_DIR)/5_4_1_eco1_touched.txt w]

@@ -59,9 +59,11 @@ rm -f "$build"/sldc_rtl.v "$build"/reset_x.vvp "$build"/sim.log
 # element), so the testbench runs on the Yosys elaboration instead. The
 # hierarchy is kept and proc is the only pass besides the bit-wise mux
 # lowering that write_verilog needs, so every flop keeps its reset.
+# Assertions are left out, since the Yosys front end cannot elaborate
+# the temporal ones of release 1.1 and the check is of reset values.
 yosys -q -l "$build/yosys.log" -p "
   read_liberty -lib $cell_lib $sram_lib
-  read_slang $(echo $sources) --top sldc --keep-hierarchy
+  read_slang $(echo $sources) --top sldc --keep-hierarchy --ignore-assertions
   proc
   bwmuxmap
   write_verilog -noattr $build/sldc_rtl.v
