@@ -337,17 +337,27 @@ VIEW_CHAINS    ?= $(BUILD)/scan/chains.txt
 
 VIEW_INPUTS = ODB=$(VIEW_ODB) GDS=$(VIEW_GDS) SPEF_SLOW=$(VIEW_SPEF_SLOW) SPEF_FAST=$(VIEW_SPEF_FAST)
 
-.PHONY: views check-views check-views-fault
+.PHONY: views check-views view-set check-view-set check-views-fault
+
+# make views writes the views of both releases, 1.0 to build/views and
+# 1.1 to build/views-1.1, and check-views reads both back.
+views:
+	$(MAKE) view-set
+	$(MAKE) view-set $(ECO1_VIEWS)
+
+check-views:
+	$(MAKE) check-view-set
+	$(MAKE) check-view-set $(ECO1_VIEWS)
 
 # Every view is written and read back in sessions of one thread, at most
 # four at once, with their logs in $(VIEWS)/logs.
-views:
+view-set:
 	@mkdir -p $(VIEWS)
 	VIEWS=$(VIEWS) $(VIEW_INPUTS) openroad -no_init -no_splash -threads 1 -exit \
 	  scripts/write_views.tcl 2>&1 | tee $(VIEWS)/views.log
 	cp $(VIEW_CHAINS) $(VIEWS)/sldc_scan_chains.txt
 
-check-views:
+check-view-set:
 	VIEWS=$(VIEWS) ODB=$(VIEW_ODB) tclsh scripts/read_back_views.tcl 2>&1 | tee $(VIEWS)/check_views.log
 
 # The faults are seeded from the views that make views wrote.
@@ -367,9 +377,9 @@ check-views-fault:
 # all of them. RECORD=--record renews runs/signoff.csv after a change
 # that moves the figures.
 ECO1_SIGNOFF_DIR := $(BUILD)/signoff/sldc_eco1
-ECO1_CHECKS      := CHECK_ODB=$(ECO1_FINAL) CHECK_GDS=$(ECO1_GDS) CHECK_SDC=$(ECO1_RESULTS)/6_final.sdc \
+ECO1_CHECKS       = CHECK_ODB=$(ECO1_FINAL) CHECK_GDS=$(ECO1_GDS) CHECK_SDC=$(ECO1_RESULTS)/6_final.sdc \
                     CHECK_SIGNOFF=$(ECO1_SIGNOFF_DIR) CHECK_RTL=$(ECO1_SRC)/rtl CHECK_OUT=$(ECO1)
-ECO1_VIEWS       := VIEWS=$(BUILD)/views-1.1 VIEW_ODB=$(ECO1_FINAL) VIEW_GDS=$(ECO1_GDS) \
+ECO1_VIEWS        = VIEWS=$(BUILD)/views-1.1 VIEW_ODB=$(ECO1_FINAL) VIEW_GDS=$(ECO1_GDS) \
                     VIEW_SPEF_DIR=$(ECO1_SIGNOFF_DIR)/parasitics
 
 .PHONY: signoff signoff-eco1 check-routed-eco1 views-eco1 check-views-eco1
@@ -378,8 +388,10 @@ signoff:
 	status=0; \
 	$(MAKE) final || status=1; \
 	signoff run signoff/sldc.toml $(RECORD) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) -k check-routed views check-views || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) -k check-routed || status=1; \
+	$(MAKE) eco1 check-eco1-except || status=1; \
+	signoff run signoff/sldc_eco1.toml $(RECORD) --out $(ECO1_SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k check-routed-eco1 views check-views || status=1; \
 	exit $$status
 
 signoff-eco1:
@@ -394,10 +406,10 @@ check-routed-eco1:
 	$(MAKE) -k check-routed $(ECO1_CHECKS)
 
 views-eco1:
-	$(MAKE) views $(ECO1_VIEWS)
+	$(MAKE) view-set $(ECO1_VIEWS)
 
 check-views-eco1:
-	$(MAKE) check-views $(ECO1_VIEWS)
+	$(MAKE) check-view-set $(ECO1_VIEWS)
 
 # ------------------------------------------------------------
 # Reference model
