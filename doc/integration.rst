@@ -15,6 +15,13 @@ may route over the block only on the reserved Metal5 tracks and on TopMetal2.
 The ports and their behaviour are specified in the Multangular-SLDC Interface,
 and the floorplan and clocking in the Multangular-SLDC Specification.
 
+Two releases exist. Release 1.0 is run R4 (rebuilt as R5 from an empty build
+folder, database for database equal). Release 1.1 is functional ECO 1 on that
+database, run E3 (equal to run E2), which changes only the ``count_ok``
+counter (section 14). Pins, outline, clock tree, supply and scan are the same
+in both, and every figure below holds for both releases unless section 14
+gives another one.
+
 The figures in these notes are those of run R4, the release candidate. They
 are read from its final database (``6_final.odb``), its sign-off report, the
 project's clock report and the views written from that database, and each
@@ -652,3 +659,39 @@ the models are timed without the late derate and without a driver or load at
 the clock port. The netlist gives 3.311 ns with an ``sg13g2_buf_4`` and 25 fF
 at the port, and the 5% derate makes that 3.476 ns. The chip's timer adds its
 clock driver and wire ahead of the model's clock pin.
+
+---------------------
+14  Release 1.1
+---------------------
+
+Release 1.1 is release 1.0 with functional ECO 1. ``count_ok`` counts a
+result of kind 0 with ``stat_ok`` = 1, where release 1.0 also counts a file
+mark result with ``stat_ok`` = 1 (Multangular-SLDC Interface, section 6.3).
+No other port behaviour changes. The ECO rewired the next state of the 16
+``count_ok`` registers and the counter group's clock gate enable in each lane
+and replaced 289 gates of 1.0 by 317 new ones, all within the lanes' counter
+areas except five fanout buffers. Ports, pin shapes and order, outline,
+clock tree, scan chains, supply grid and the place of every other cell are
+those of release 1.0, which sign-off's frozen check confirms against 1.0's
+final database.
+
+The figures that moved are listed below. Every other figure of these notes
+is unchanged.
+
+==============================  ==============  ==============
+Figure                          1.0 (R4)        1.1 (E3)
+==============================  ==============  ==============
+setup slack, slow (ns)          +0.187          +0.187
+hold slack, fast (ns)           +0.054          +0.054
+largest port skew, slow (ns)    0.322           0.332
+placed cells                    96,249          96,278
+power on the workload (mW)      132.59          132.60
+==============================  ==============  ==============
+
+``make views`` writes the views of release 1.0 to ``build/views`` and those
+of release 1.1 to ``build/views-1.1``, with the same file names (section
+13.1). The 1.1 views are written from run E3's final database and its
+sign-off parasitics. A chip that takes release 1.1 uses only the 1.1 views,
+since the netlist, SPEF and timing models differ from 1.0's in the counter
+cells.
+

@@ -9,6 +9,11 @@ that database with::
 
    signoff run signoff/sldc.toml --release --out build/signoff/release
 
+Commit ``b9a8fc6`` still listed a row in ``signoff/pending``, which the
+records of R4 emptied. A checkout of commit ``370c8c2`` (tag ``v1.0``) has the
+same flow and nothing pending, and run R5 rebuilt the release from it with an
+empty ``build/`` (runs/12-rebuild-1.0.rst).
+
 The run took 17 minutes and ends::
 
    PASS  record       17 of 17 items passed, 0 s
@@ -75,6 +80,6 @@ Not run
 
 Density rules were not checked, and the block carries no metal fill. The
 chip-level antenna check of the nets that cross the block's edge needs the
-chip's GDS. No rebuild from an empty ``build/`` followed the last flow
-change: the flow reused the synthesized netlist, and R4 reused R3's
-placement, tree and routing, under unchanged stage keys.
+chip's GDS. R4 reused the synthesized netlist and R3's placement, tree and
+routing under unchanged stage keys. The rebuild from an empty ``build/``
+came later, as run R5, and gave the same databases.

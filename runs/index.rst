@@ -29,6 +29,11 @@ R2     6c441fd     GDS, sign-off       +0.136     0.00    +0.050          0     
 R3     3769092     GDS, sign-off       +0.187     0.00    +0.054          0           0      1,685,353    `08-third-routed-run.rst`
 R4     b9a8fc6     GDS, sign-off       +0.187     0.00    +0.054          0           0      1,685,367    `09-fourth-routed-run.rst`
 1.0    b9a8fc6     release sign-off    +0.187     0.00    +0.054          0           0      1,685,367    `10-release.rst`
+R5     3aa8ae5     GDS, sign-off       +0.187     0.00    +0.054          0           0      1,685,367    `12-rebuild-1.0.rst`
+E1     e31a41d     ECO, sign-off       -4.794     -73.09  n/a             n/a         n/a    n/a          `11-eco1.rst`
+E2     d7be23e     ECO, sign-off       +0.187     0.00    +0.054          n/a         0      1,685,697    `11-eco1.rst`
+E3     d7be23e     ECO, sign-off       +0.187     0.00    +0.054          n/a         0      1,685,697    `13-release-1.1.rst`
+1.1    d7be23e     release sign-off    +0.187     0.00    +0.054          n/a         0      1,685,697    `13-release-1.1.rst`
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
@@ -37,3 +42,10 @@ on extracted parasitics with the clock tree built, the overflow is the global
 router's, DRC counts the markers of the kit's deck, and the area includes
 the clock tree, repair, diode and tie cells. The RTL commit of R1 to R4 is the
 commit of its flow, and their RTL is that of B4.
+
+R5 rebuilt release 1.0 from an empty ``build/``. E1 to E3 are functional
+ECO 1 on 1.0's final database; their global routing is incremental, so no
+overflow figure applies. E1's RTL commit is that of its scripts, and E1's
+TNS is the sum over its 31 failing endpoints. Its hold and DRC figures were not kept,
+since its sign-off was stopped once the ECO was changed.
+
