@@ -68,6 +68,15 @@ removed-cell list              the committed exceptions equal the ECO's record
 views                          written to ``build/views-1.1`` and read back
 =============================  ==========================================================
 
+End-to-end run
+--------------
+
+``make signoff`` of commit ``6943886`` (tag ``v1.1``) then ran in the same
+build folder, with every stage current, and exited with status 0 after 49
+minutes: ``SIGNOFF PASS`` on ``sldc`` (30 checks) and on ``sldc_eco1`` (31
+checks), every own check passing on both databases, and the views of both
+releases written and read back.
+
 Not run
 -------
 
