@@ -163,7 +163,7 @@ cells: $(RESULTS)/1_synth.odb
 # Checks
 # ------------------------------------------------------------
 
-.PHONY: bench bench-eco1 early check-floorplan check-place check-scan check-fault check-scan-fault ci clean-flow
+.PHONY: bench bench-eco1 lock-lp early check-floorplan check-place check-scan check-fault check-scan-fault ci clean-flow
 
 bench:
 	signoff run signoff/sldc.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
@@ -171,6 +171,10 @@ bench:
 # The ECO's patched RTL and bench, from the patches in eco/.
 bench-eco1: eco1-sources
 	signoff run signoff/sldc_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench-eco1
+
+# Release 1.2 runs 1.1's bench, so CI checks only its level's lock.
+lock-lp:
+	signoff run signoff/sldc_lp.toml --only lock --out $(BUILD)/signoff/ci-lock-lp
 
 early: $(GLOBAL_PLACED)
 	signoff run signoff/sldc.toml --early $(GLOBAL_PLACED) --out $(BUILD)/signoff/ci-early
@@ -202,6 +206,7 @@ ci:
 	status=0; \
 	$(MAKE) bench || status=1; \
 	$(MAKE) bench-eco1 || status=1; \
+	$(MAKE) lock-lp || status=1; \
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) check-mbist-faults || status=1; \
 	$(MAKE) ci-flow early check-floorplan check-scan || status=1; \
@@ -285,6 +290,7 @@ CHECK_SDC     ?= $(RESULTS)/6_final.sdc
 CHECK_SIGNOFF ?= $(SIGNOFF_DIR)
 CHECK_RTL     ?= rtl
 CHECK_OUT     ?= $(BUILD)
+CHECK_CHAINS  ?= $(BUILD)/scan/chains.txt
 
 check-rules: $(CHECK_GDS)
 	ODB=$(CHECK_ODB) SDC=$(CHECK_SDC) $(OPENROAD) scripts/check_rules.tcl
@@ -308,7 +314,7 @@ check-current: $(CHECK_GDS)
 	ODB=$(CHECK_ODB) CURRENT_DIR=$(CHECK_SIGNOFF)/ir $(OPENROAD) scripts/check_current_density.tcl
 
 check-scan-final: $(CHECK_GDS)
-	scripts/check_scan_shift --db $(CHECK_ODB) --chains $(BUILD)/scan/chains.txt --work $(CHECK_OUT)/scan/shift-final
+	scripts/check_scan_shift --db $(CHECK_ODB) --chains $(CHECK_CHAINS) --work $(CHECK_OUT)/scan/shift-final
 
 check-reset-final:
 	bash scripts/check_reset_x.sh $(CHECK_RTL) $(CHECK_OUT)/reset_x
@@ -339,15 +345,18 @@ VIEW_INPUTS = ODB=$(VIEW_ODB) GDS=$(VIEW_GDS) SPEF_SLOW=$(VIEW_SPEF_SLOW) SPEF_F
 
 .PHONY: views check-views view-set check-view-set check-views-fault
 
-# make views writes the views of both releases, 1.0 to build/views and
-# 1.1 to build/views-1.1, and check-views reads both back.
+# make views writes the views of the three releases, 1.0 to build/views,
+# 1.1 to build/views-1.1 and 1.2 to build/views-1.2, and check-views
+# reads them back.
 views:
 	$(MAKE) view-set
 	$(MAKE) view-set $(ECO1_VIEWS)
+	$(MAKE) view-set $(LP_VIEWS)
 
 check-views:
 	$(MAKE) check-view-set
 	$(MAKE) check-view-set $(ECO1_VIEWS)
+	$(MAKE) check-view-set $(LP_VIEWS)
 
 # Every view is written and read back in sessions of one thread, at most
 # four at once, with their logs in $(VIEWS)/logs.
@@ -371,8 +380,10 @@ check-views-fault:
 
 .PHONY: signoff
 
-# Both releases from this checkout to GDS, the sign-off command on each
-# level, then the project's own checks and the views of each database.
+# The three releases from this checkout to GDS, the sign-off command on
+# each level, then the project's own checks and the views of each
+# database. Release 1.2 reads only 1.1's netlist, so it is built at four
+# threads beside 1.0 and 1.1 at eight, with its log in $(LP)/flow.log.
 # Every step runs even when one before it fails, so that one run reports
 # all of them. RECORD=--record renews runs/signoff.csv after a change
 # that moves the figures.
@@ -381,17 +392,30 @@ ECO1_CHECKS       = CHECK_ODB=$(ECO1_FINAL) CHECK_GDS=$(ECO1_GDS) CHECK_SDC=$(EC
                     CHECK_SIGNOFF=$(ECO1_SIGNOFF_DIR) CHECK_RTL=$(ECO1_SRC)/rtl CHECK_OUT=$(ECO1)
 ECO1_VIEWS        = VIEWS=$(BUILD)/views-1.1 VIEW_ODB=$(ECO1_FINAL) VIEW_GDS=$(ECO1_GDS) \
                     VIEW_SPEF_DIR=$(ECO1_SIGNOFF_DIR)/parasitics
+LP_SIGNOFF_DIR   := $(BUILD)/signoff/sldc_lp
+LP_CHECKS         = CHECK_ODB=$(LP_FINAL) CHECK_GDS=$(LP_GDS) CHECK_SDC=$(LP_RESULTS)/6_final.sdc \
+                    CHECK_SIGNOFF=$(LP_SIGNOFF_DIR) CHECK_RTL=$(ECO1_SRC)/rtl CHECK_OUT=$(LP) \
+                    CHECK_CHAINS=$(BUILD)/scan-lp/chains.txt
+LP_VIEWS          = VIEWS=$(BUILD)/views-1.2 VIEW_ODB=$(LP_FINAL) VIEW_GDS=$(LP_GDS) \
+                    VIEW_SPEF_DIR=$(LP_SIGNOFF_DIR)/parasitics VIEW_CHAINS=$(BUILD)/scan-lp/chains.txt
 
-.PHONY: signoff signoff-eco1 check-routed-eco1 views-eco1 check-views-eco1
+.PHONY: signoff signoff-eco1 signoff-lp check-routed-eco1 check-routed-lp views-eco1 check-views-eco1 \
+        views-lp check-views-lp
 
 signoff:
 	status=0; \
+	mkdir -p $(LP); \
+	$(MAKE) lp-synth || status=1; \
+	$(MAKE) lp > $(LP)/flow.log 2>&1 & lp_build=$$!; \
 	$(MAKE) final || status=1; \
 	signoff run signoff/sldc.toml $(RECORD) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k check-routed || status=1; \
 	$(MAKE) eco1 check-eco1-except || status=1; \
 	signoff run signoff/sldc_eco1.toml $(RECORD) --out $(ECO1_SIGNOFF_DIR) || status=1; \
-	$(MAKE) -k check-routed-eco1 views check-views || status=1; \
+	$(MAKE) -k check-routed-eco1 || status=1; \
+	wait $$lp_build || { status=1; tail -n 40 $(LP)/flow.log; }; \
+	signoff run signoff/sldc_lp.toml $(RECORD) --out $(LP_SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k check-routed-lp views check-views || status=1; \
 	exit $$status
 
 signoff-eco1:
@@ -404,6 +428,23 @@ signoff-eco1:
 check-routed-eco1:
 	@mkdir -p $(ECO1)
 	$(MAKE) -k check-routed $(ECO1_CHECKS)
+
+signoff-lp:
+	status=0; \
+	$(MAKE) lp || status=1; \
+	signoff run signoff/sldc_lp.toml $(RECORD) --out $(LP_SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k check-routed-lp views-lp check-views-lp || status=1; \
+	exit $$status
+
+check-routed-lp:
+	@mkdir -p $(LP)
+	$(MAKE) -k check-routed $(LP_CHECKS)
+
+views-lp:
+	$(MAKE) view-set $(LP_VIEWS)
+
+check-views-lp:
+	$(MAKE) check-view-set $(LP_VIEWS)
 
 views-eco1:
 	$(MAKE) view-set $(ECO1_VIEWS)
@@ -523,3 +564,141 @@ eco1-except: $(ECO1_EDITED)
 check-eco1-except: $(ECO1_EDITED)
 	python3 eco/frozen_except.py --changes $(ECO1)/changes.txt --out $(ECO1)/except.toml
 	diff signoff/sldc_eco1_except.toml $(ECO1)/except.toml
+
+# ------------------------------------------------------------
+# Extra DRC rules
+# ------------------------------------------------------------
+
+# The kit's extra rules take about an hour on this die, so working and
+# release runs leave them out. They run once on each signed-off GDS, in a
+# drc-only run from a copy of the level whose shared settings turn them
+# on. DRC_LEVEL names the level (sldc, sldc_eco1 or sldc_lp).
+.PHONY: drc-extra
+
+DRC_LEVEL ?= sldc_eco1
+DRC_EXTRA := $(BUILD)/drc-extra/$(DRC_LEVEL)
+
+drc-extra:
+	@mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/sldc_block.toml > $(DRC_EXTRA)/block.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/block.toml
+	sed 's|"signoff/sldc_block.toml"|"$(DRC_EXTRA)/block.toml"|' signoff/$(DRC_LEVEL).toml > $(DRC_EXTRA)/$(DRC_LEVEL).toml
+	grep -q '"$(DRC_EXTRA)/block.toml"' $(DRC_EXTRA)/$(DRC_LEVEL).toml
+	signoff run $(DRC_EXTRA)/$(DRC_LEVEL).toml --only drc --out $(BUILD)/signoff/drc-extra-$(DRC_LEVEL) \
+	  2>&1 | tee $(DRC_EXTRA)/drc.log
+
+# ------------------------------------------------------------
+# Release 1.2 (flow variant lp)
+# ------------------------------------------------------------
+
+# Release 1.1's netlist implemented again for lower clock power, with
+# settings and scripts of its own in flow/lp. Its stages read none of
+# 1.0's or 1.1's results except 1.1's synthesized netlist, so it runs
+# beside them at four threads. Its keys hash the sections of both
+# configuration files, as 1.0's do.
+LP           := $(BUILD)/lp
+LP_RESULTS   := $(WORK)/results/ihp-sg13g2/sldc/lp
+LP_REPORTS   := $(WORK)/reports/ihp-sg13g2/sldc/lp
+LP_LOGS      := $(WORK)/logs/ihp-sg13g2/sldc/lp
+LP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(CURDIR)/flow/lp/config.mk WORK_HOME=$(CURDIR)/$(WORK)
+LP_OPENROAD   = FLOW_DIR=flow LP_DIR=flow/lp RESULTS_DIR=$(LP_RESULTS) REPORTS_DIR=$(LP_REPORTS) \
+                  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 openroad -no_init -no_splash -threads 4 -exit
+
+LP_SYNTHED    := $(LP_RESULTS)/1_synth.odb
+LP_FLOORPLAN  := $(LP_RESULTS)/2_floorplan.odb
+LP_GLOBAL     := $(LP_RESULTS)/3_3_place_gp.odb
+LP_PLACED     := $(LP_RESULTS)/3_place.odb
+LP_CLOCKED    := $(LP_RESULTS)/4_cts.odb
+LP_DETAILED   := $(LP_RESULTS)/5_2_route.odb
+LP_ANTENNA    := $(LP_RESULTS)/5_3_fillcell.odb
+LP_REPAIRED   := $(LP_RESULTS)/5_4_eco.odb
+LP_ROUTED     := $(LP_RESULTS)/5_route.odb
+LP_FINAL      := $(LP_RESULTS)/6_final.odb
+LP_GDS        := $(LP_RESULTS)/6_final.gds
+
+# the Design section and one stage's section of both configuration files
+lp_settings = for file in flow/config.mk flow/lp/config.mk; do \
+  awk -v stage='$(1)' '\
+  /^\# -+$$/ { ruled = 1; next } \
+  ruled && /^\# / { section = substr($$0, 3); ruled = 0; next } \
+  { ruled = 0 } \
+  NF && (section == "Design" || section == stage)' $$file; done
+
+# $(1) stage, $(2) section of the configuration, $(3) files read, $(4) stages before
+define lp_stage_key
+$(STAMPS)/$(1).key: FORCE $(4)
+	@mkdir -p $$(@D)
+	@{ echo '$(TOOLS)'; $$(call lp_settings,$(2)); cat $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call lp_stage_key,lp_synth,Synthesis,$(ECO1_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_synth.sdc,$(ECO1_RESULTS)/1_synth.odb))
+$(eval $(call lp_stage_key,lp_floorplan,Floorplan,\
+  $(LP_RESULTS)/1_2_yosys.v $(LP_RESULTS)/1_synth.sdc \
+  flow/floorplan.tcl flow/tracks.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl,$(LP_SYNTHED)))
+$(eval $(call lp_stage_key,lp_global_place,Placement,\
+  $(LP_FLOORPLAN) $(LP_RESULTS)/2_floorplan.sdc flow/global_place.tcl flow/scan.tcl flow/supplies.tcl,$(LP_FLOORPLAN)))
+$(eval $(call lp_stage_key,lp_detail_place,Detailed placement,\
+  $(LP_GLOBAL) flow/padding.tcl flow/supplies.tcl flow/lp/legalize.tcl flow/lp/slots.tcl,$(LP_GLOBAL)))
+$(eval $(call lp_stage_key,lp_cts,Clock tree,\
+  $(LP_PLACED) $(LP_RESULTS)/3_place.sdc constraints/sldc_func.sdc flow/clock_trunk.tcl flow/post_cts.tcl \
+  flow/padding.tcl flow/supplies.tcl flow/lp/clock_tree.tcl flow/lp/post_cts.tcl flow/lp/balance.tcl \
+  flow/lp/clock_groups.tcl flow/lp/size_tree.tcl flow/lp/trim_tree.tcl flow/lp/swap_master.tcl,$(LP_PLACED)))
+$(eval $(call lp_stage_key,lp_route,Routing,\
+  $(LP_CLOCKED) $(LP_RESULTS)/4_cts.sdc flow/global_route.tcl flow/clock_route.tcl flow/supplies.tcl flow/padding.tcl,\
+  $(LP_CLOCKED)))
+$(eval $(call lp_stage_key,lp_eco,Routing repair,$(LP_DETAILED) flow/eco_antenna.tcl flow/padding.tcl flow/supplies.tcl,$(LP_DETAILED)))
+$(eval $(call lp_stage_key,lp_eco_electrical,Routing repair,\
+  $(LP_ANTENNA) flow/extract.tcl flow/eco_electrical.tcl flow/padding.tcl flow/supplies.tcl,$(LP_ANTENNA)))
+$(eval $(call lp_stage_key,lp_clock_repair,Routing repair,$(LP_REPAIRED) flow/clock_repair.tcl flow/tree_nets.tcl,$(LP_REPAIRED)))
+$(eval $(call lp_stage_key,lp_final,Routing,$(LP_ROUTED) $(LP_RESULTS)/5_route.sdc,$(LP_ROUTED)))
+
+.PHONY: lp-synth lp-floorplan lp-global-place lp-place lp-clock-tree lp-route lp-final lp
+
+# The netlist is 1.1's, synthesized with 1.0's settings (make eco1-synth).
+lp-synth: $(LP_SYNTHED)
+$(LP_SYNTHED): $(STAMPS)/lp_synth.key
+	@mkdir -p $(LP_RESULTS) $(LP_REPORTS) $(LP_LOGS)
+	cp $(ECO1_RESULTS)/1_synth.odb $(ECO1_RESULTS)/1_synth.sdc $(ECO1_RESULTS)/1_2_yosys.v $(LP_RESULTS)/
+
+lp-floorplan: $(LP_FLOORPLAN)
+$(LP_FLOORPLAN): $(STAMPS)/lp_floorplan.key
+	$(LP_ORFS) do-floorplan
+
+lp-global-place: $(LP_GLOBAL)
+$(LP_GLOBAL): $(STAMPS)/lp_global_place.key
+	$(LP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+lp-place: $(LP_PLACED)
+$(LP_PLACED): $(STAMPS)/lp_detail_place.key
+	$(LP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+lp-clock-tree: $(LP_CLOCKED)
+$(LP_CLOCKED): $(STAMPS)/lp_cts.key
+	$(LP_ORFS) do-4_1_cts do-4_cts
+
+lp-route: $(LP_ROUTED)
+$(LP_DETAILED): $(STAMPS)/lp_route.key
+	$(LP_ORFS) do-5_1_grt
+	mv $(LP_RESULTS)/5_1_grt.odb $(LP_RESULTS)/5_1_1_grt_global.odb
+	$(LP_OPENROAD) flow/clock_route.tcl 2>&1 | tee $(LP_LOGS)/5_1_2_clock_route.log
+	$(LP_ORFS) do-5_2_route
+
+$(LP_ANTENNA): $(STAMPS)/lp_eco.key
+	$(LP_ORFS) do-5_3_fillcell
+
+$(LP_REPAIRED): $(STAMPS)/lp_eco_electrical.key
+	RESULTS_DIR=$(LP_RESULTS) openroad -no_init -no_splash -threads 4 -exit flow/extract.tcl 2>&1 \
+	  | tee $(LP_LOGS)/5_4_extract.log
+	$(LP_OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(LP_LOGS)/5_4_eco.log
+
+$(LP_ROUTED): $(STAMPS)/lp_clock_repair.key
+	$(LP_OPENROAD) flow/clock_repair.tcl 2>&1 | tee $(LP_LOGS)/5_5_clock_repair.log
+	$(LP_ORFS) do-5_route.sdc
+
+lp-final: $(LP_GDS)
+$(LP_GDS): $(STAMPS)/lp_final.key
+	$(LP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+lp: $(LP_GDS)

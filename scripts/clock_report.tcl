@@ -31,6 +31,7 @@ switch $corner {
   }
 }
 read_db $::env(ODB)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
@@ -47,6 +48,15 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 set lead_min 0.9
 set lead_max 1.3
 set faults {}
+
+# The registers' mean clk arrival, from which the port budgets count,
+# stays within 0.1 ns of release 1.1's (sign-off run E3), so that a later
+# release is a drop-in for it.
+set reference_arrival [dict create slow 2.921 fast 1.263]
+set arrival_limit 0.1
+set root [file normalize [file join [file dirname [info script]] ..]]
+source /opt/signoff/sdc.tcl
+source [file join $root flow lp clock_groups.tcl]
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -71,6 +81,41 @@ foreach clock {clk ring_clk} {
   set low  [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
   puts [format "%-10s %8d %8.3f %8.3f %8.3f %8.3f" $clock [llength $arrivals] $low [mean $arrivals] $high [expr {$high - $low}]]
+}
+
+set mean_arrival [mean_clock_arrival clk]
+set moved [expr {$mean_arrival - [dict get $reference_arrival $corner]}]
+puts ""
+puts [format "Registers' mean clk arrival, sign-off's measure: %.3f ns, %+.3f ns from release 1.1's %.3f ns" \
+        $mean_arrival $moved [dict get $reference_arrival $corner]]
+if {abs($moved) > $arrival_limit} {
+  lappend faults [format "the mean clk arrival stands %+.3f ns from release 1.1's, beyond %.1f ns" $moved $arrival_limit]
+}
+
+# ------------------------------------------------------------
+# Tree groups and taps
+# ------------------------------------------------------------
+
+# Each sink by the first named trunk net above it; the taps' registers
+# and gates against their lane's gated registers, for the record.
+puts ""
+set groups [::clock_group_pins]
+::report_clock_groups "by the first named trunk net above each sink" $groups
+if {[dict exists $groups other]} {
+  lappend faults "[llength [dict get $groups other]] clock pins under no named trunk net"
+}
+puts ""
+puts "Taps against their lane's gated registers (tap minus gated, ns)"
+foreach name [lsort [dict keys $groups]] {
+  if {![regexp {^gated_(\d+)$} $name -> lane]} continue
+  set gated [lindex [::mean_arrival [dict get $groups $name]] 0]
+  set row [format "  lane %d, gated %.3f:" $lane $gated]
+  foreach tap [list tap_${lane}_west tap_${lane}_east tap_gates_${lane}_west tap_gates_${lane}_east] {
+    if {[dict exists $groups $tap]} {
+      append row [format " %s %+.3f" $tap [expr {[lindex [::mean_arrival [dict get $groups $tap]] 0] - $gated}]]
+    }
+  }
+  puts $row
 }
 
 # ------------------------------------------------------------

@@ -54,6 +54,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set wires "estimated from placement"
 }
 source [file join $root flow lp clock_groups.tcl]
+# sign-off's measure of the mean clock arrival, which the SDC's port
+# budgets use
+source /opt/signoff/sdc.tcl
 
 set lead_min   0.9
 set lead_max   1.3
@@ -94,7 +97,7 @@ proc ::group_stats {groups names} {
 
 puts ""
 puts "Taps against their lane's gated registers (free-running minus gated)"
-puts [format "  %-6s %8s %10s %10s %10s %10s" lane gated west east "tap gates" "macro lead"]
+puts [format "  %-6s %8s %10s %10s %10s %10s %10s" lane gated west east "gates west" "gates east" "macro lead"]
 set lanes 0
 foreach name [dict keys $groups] {
   if {[regexp {^gated_(\d+)$} $name -> lane]} {
@@ -107,7 +110,7 @@ if {$lanes == 0} {
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set gated [lindex [::group_stats $groups gated_$lane] 0]
   set row [format "  %-6d %8.3f" $lane $gated]
-  foreach tap [list tap_${lane}_west tap_${lane}_east tap_gates_$lane] {
+  foreach tap [list tap_${lane}_west tap_${lane}_east tap_gates_${lane}_west tap_gates_${lane}_east] {
     set stats [::group_stats $groups $tap]
     if {$stats eq ""} {
       append row [format " %10s" -]
@@ -119,7 +122,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
       lappend faults [format "%s stands %+.3f ns from lane %d's gated registers" $tap $difference $lane]
     }
   }
-  set registers [lindex [::group_stats $groups [list gated_$lane tap_${lane}_west tap_${lane}_east tap_gates_$lane]] 0]
+  set registers [lindex [::group_stats $groups [list gated_$lane tap_${lane}_west tap_${lane}_east tap_gates_${lane}_west tap_gates_${lane}_east]] 0]
   set macros [::group_stats $groups macros_$lane]
   if {$macros eq ""} {
     lappend faults "lane $lane has no macro clock pins"
@@ -183,8 +186,8 @@ if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} {
     lappend faults [format "mean arrival %+.3f ns from the reference" $moved]
   }
 }
-set setup [sta::worst_slack_cmd max]
-set hold  [sta::worst_slack_cmd min]
+set setup [sta::worst_slack -max]
+set hold  [sta::worst_slack -min]
 puts [format "Worst setup slack: %.3f ns, worst hold slack: %.3f ns" $setup $hold]
 if {$corner eq "slow" && $setup < 0} {
   lappend faults [format "setup misses by %.3f ns" $setup]

@@ -1,0 +1,65 @@
+# ============================================================
+# config.mk
+# Flow settings of release 1.2 (flow variant lp)
+# ============================================================
+
+# Release 1.0's settings stand unless a section below replaces them.
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+# ------------------------------------------------------------
+# Design
+# ------------------------------------------------------------
+
+export FLOW_VARIANT = lp
+export LP_DIR       = $(PROJECT_DIR)/flow/lp
+
+# Release 1.2 runs at four threads, beside 1.0 and 1.1 at eight, and its
+# detailed routing repeats exactly at that count.
+export NUM_CORES    = 4
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+
+# Global placement is 1.0's, and the scan chains are stitched on it
+# into a chain list of 1.2's own.
+export SCAN_CHAINS           = $(abspath $(WORK_HOME)/../scan-lp/chains.txt)
+
+# ------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------
+
+# Each lane's cells are drawn into their own slot ahead of legalization,
+# and the wire length optimizer runs there too (lp/legalize.tcl).
+export PRE_DETAIL_PLACE_TCL  = $(LP_DIR)/legalize.tcl
+export ENABLE_DPO            = 0
+
+# ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+
+# 1.0's trunk, with a tree below the taps of smaller buffers, fuller
+# leaf clusters and no dummy loads.
+export PRE_CTS_TCL          = $(LP_DIR)/clock_tree.tcl
+export POST_CTS_TCL         = $(LP_DIR)/post_cts.tcl
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE     = 150
+export LP_TREE_BUFFERS      = sg13g2_buf_4
+export LP_LEAF_BUFFER       = sg13g2_buf_2
+
+# Buffers below the taps are sized again from their loads, then towards
+# their group's mean arrival (lp/trim_tree.tcl), and the tap delays and
+# macro roots are chosen on the sized tree (lp/balance.tcl).
+# The arrival goal is the registers' mean clock arrival, sign-off's
+# measure, at this stage, slow corner, wires estimated from placement.
+# 1.0's tree, which 1.1 kept, gave 3.229 ns here (1.620 at fast) and
+# 2.921 ns routed (1.263). This tree's arrival moves less from slow to
+# fast (0.48 of the slow figure against 0.50), so the goal stands 0.076
+# ns above 1.0's, which leaves both corners the same distance from 1.1's
+# if routing moves both trees alike.
+export LP_SIZE_CHOICES      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export LP_TRIM_CHOICES      = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export LP_TREE_SLEW         = 0.15
+export LP_ARRIVAL_GOAL      = 3.305
+export LP_MACRO_LEAD        = 1.05

@@ -1,0 +1,21 @@
+# ============================================================
+# legalize.tcl
+# Padding and lane slots ahead of legalization
+# ============================================================
+
+source $::env(FLOW_DIR)/padding.tcl
+
+# Legalization pushes some cells back over a slot's edge where both lanes
+# are packed against it, so the cells are drawn in again in rounds of
+# narrowing margins.
+foreach margin {300 100 50} {
+  set ::env(LP_SLOT_MARGIN) $margin
+  source $::env(LP_DIR)/slots.tcl
+  detailed_placement
+}
+
+# The wire length optimizer runs here, followed by legalization, since
+# it leaves a few cells inside their neighbours' padding; the stock one
+# is off (ENABLE_DPO = 0).
+improve_placement
+detailed_placement
