@@ -638,7 +638,8 @@ $(eval $(call lp_stage_key,lp_floorplan,Floorplan,\
   $(LP_RESULTS)/1_2_yosys.v $(LP_RESULTS)/1_synth.sdc \
   flow/floorplan.tcl flow/tracks.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl,$(LP_SYNTHED)))
 $(eval $(call lp_stage_key,lp_global_place,Placement,\
-  $(LP_FLOORPLAN) $(LP_RESULTS)/2_floorplan.sdc flow/global_place.tcl flow/scan.tcl flow/supplies.tcl,$(LP_FLOORPLAN)))
+  $(LP_FLOORPLAN) $(LP_RESULTS)/2_floorplan.sdc flow/global_place.tcl flow/scan.tcl flow/supplies.tcl \
+  flow/lp/global_place.tcl flow/lp/slots.tcl,$(LP_FLOORPLAN)))
 $(eval $(call lp_stage_key,lp_detail_place,Detailed placement,\
   $(LP_GLOBAL) flow/padding.tcl flow/supplies.tcl flow/lp/legalize.tcl flow/lp/slots.tcl,$(LP_GLOBAL)))
 $(eval $(call lp_stage_key,lp_cts,Clock tree,\

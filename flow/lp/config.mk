@@ -21,8 +21,10 @@ export NUM_CORES    = 4
 # Placement
 # ------------------------------------------------------------
 
-# Global placement is 1.0's, and the scan chains are stitched on it
-# into a chain list of 1.2's own.
+# Global placement is 1.0's. Each lane's cells are then drawn into their
+# own slot, ahead of the repair that buffers long nets and of the scan
+# chains, which are stitched into a chain list of 1.2's own.
+export POST_GLOBAL_PLACE_TCL = $(LP_DIR)/global_place.tcl
 export SCAN_CHAINS           = $(abspath $(WORK_HOME)/../scan-lp/chains.txt)
 
 # ------------------------------------------------------------

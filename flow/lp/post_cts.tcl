@@ -18,7 +18,35 @@ source $::env(LP_DIR)/size_tree.tcl
 source $::env(LP_DIR)/trim_tree.tcl
 ::report_clock_groups "after trimming"
 
+# The resized buffers and the gates moved to their registers overlap
+# their neighbours, so the tree is legalized before its balance is set,
+# and again after, ahead of timing repair.
+detailed_placement
+estimate_parasitics -placement
+::report_clock_groups "after legalization"
+
 source $::env(LP_DIR)/balance.tcl
-::report_clock_groups "after balance"
+detailed_placement
+estimate_parasitics -placement
+::report_clock_groups "after balance and legalization"
 
 source $::env(FLOW_DIR)/post_cts.tcl
+
+# ------------------------------------------------------------
+# Repair after legalization
+# ------------------------------------------------------------
+
+# With each lane packed into its slot, the last legalization of 1.0's
+# repair moves cells about twice as far as in 1.0 (up to 180 um) and
+# undoes part of its setup repair. Two more rounds of repair, each
+# followed by legalization, move only the cells that they change.
+foreach round {1 2} {
+  repair_timing_helper
+  detailed_placement
+  source $::env(FLOW_DIR)/supplies.tcl
+  estimate_parasitics -placement
+  utl::info FLW 978 "Repair round $round after legalization"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
