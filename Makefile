@@ -382,8 +382,9 @@ check-views-fault:
 
 # The three releases from this checkout to GDS, the sign-off command on
 # each level, then the project's own checks and the views of each
-# database. Release 1.2 reads only 1.1's netlist, so it is built at four
-# threads beside 1.0 and 1.1 at eight, with its log in $(LP)/flow.log.
+# database. Release 1.2 reads only 1.1's netlist, so it is built beside
+# 1.0 and 1.1, with its log in $(LP)/flow.log: it places and builds its
+# tree at four threads and routes at eight.
 # Every step runs even when one before it fails, so that one run reports
 # all of them. RECORD=--record renews runs/signoff.csv after a change
 # that moves the figures.
@@ -593,8 +594,9 @@ drc-extra:
 
 # Release 1.1's netlist implemented again for lower clock power, with
 # settings and scripts of its own in flow/lp. Its stages read none of
-# 1.0's or 1.1's results except 1.1's synthesized netlist, so it runs
-# beside them at four threads. Its keys hash the sections of both
+# 1.0's or 1.1's results except 1.1's synthesized netlist, so it can run
+# beside them. It places and builds its tree at four threads and routes,
+# as 1.0 does, at eight. Its keys hash the sections of both
 # configuration files, as 1.0's do.
 LP           := $(BUILD)/lp
 LP_RESULTS   := $(WORK)/results/ihp-sg13g2/sldc/lp
@@ -603,7 +605,7 @@ LP_LOGS      := $(WORK)/logs/ihp-sg13g2/sldc/lp
 LP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(CURDIR)/flow/lp/config.mk WORK_HOME=$(CURDIR)/$(WORK)
 LP_OPENROAD   = FLOW_DIR=flow LP_DIR=flow/lp RESULTS_DIR=$(LP_RESULTS) REPORTS_DIR=$(LP_REPORTS) \
-                  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 openroad -no_init -no_splash -threads 4 -exit
+                  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 openroad -no_init -no_splash -threads 8 -exit
 
 LP_SYNTHED    := $(LP_RESULTS)/1_synth.odb
 LP_FLOORPLAN  := $(LP_RESULTS)/2_floorplan.odb
@@ -647,7 +649,8 @@ $(eval $(call lp_stage_key,lp_cts,Clock tree,\
   flow/padding.tcl flow/supplies.tcl flow/lp/clock_tree.tcl flow/lp/post_cts.tcl flow/lp/balance.tcl \
   flow/lp/clock_groups.tcl flow/lp/size_tree.tcl flow/lp/trim_tree.tcl flow/lp/swap_master.tcl,$(LP_PLACED)))
 $(eval $(call lp_stage_key,lp_route,Routing,\
-  $(LP_CLOCKED) $(LP_RESULTS)/4_cts.sdc flow/global_route.tcl flow/clock_route.tcl flow/supplies.tcl flow/padding.tcl,\
+  $(LP_CLOCKED) $(LP_RESULTS)/4_cts.sdc flow/global_route.tcl flow/clock_route.tcl flow/supplies.tcl flow/padding.tcl \
+  flow/lp/global_route.tcl,\
   $(LP_CLOCKED)))
 $(eval $(call lp_stage_key,lp_eco,Routing repair,$(LP_DETAILED) flow/eco_antenna.tcl flow/padding.tcl flow/supplies.tcl,$(LP_DETAILED)))
 $(eval $(call lp_stage_key,lp_eco_electrical,Routing repair,\
@@ -681,25 +684,25 @@ $(LP_CLOCKED): $(STAMPS)/lp_cts.key
 
 lp-route: $(LP_ROUTED)
 $(LP_DETAILED): $(STAMPS)/lp_route.key
-	$(LP_ORFS) do-5_1_grt
+	$(LP_ORFS) NUM_CORES=8 do-5_1_grt
 	mv $(LP_RESULTS)/5_1_grt.odb $(LP_RESULTS)/5_1_1_grt_global.odb
 	$(LP_OPENROAD) flow/clock_route.tcl 2>&1 | tee $(LP_LOGS)/5_1_2_clock_route.log
-	$(LP_ORFS) do-5_2_route
+	$(LP_ORFS) NUM_CORES=8 do-5_2_route
 
 $(LP_ANTENNA): $(STAMPS)/lp_eco.key
-	$(LP_ORFS) do-5_3_fillcell
+	$(LP_ORFS) NUM_CORES=8 do-5_3_fillcell
 
 $(LP_REPAIRED): $(STAMPS)/lp_eco_electrical.key
-	RESULTS_DIR=$(LP_RESULTS) openroad -no_init -no_splash -threads 4 -exit flow/extract.tcl 2>&1 \
+	RESULTS_DIR=$(LP_RESULTS) openroad -no_init -no_splash -threads 8 -exit flow/extract.tcl 2>&1 \
 	  | tee $(LP_LOGS)/5_4_extract.log
 	$(LP_OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(LP_LOGS)/5_4_eco.log
 
 $(LP_ROUTED): $(STAMPS)/lp_clock_repair.key
 	$(LP_OPENROAD) flow/clock_repair.tcl 2>&1 | tee $(LP_LOGS)/5_5_clock_repair.log
-	$(LP_ORFS) do-5_route.sdc
+	$(LP_ORFS) NUM_CORES=8 do-5_route.sdc
 
 lp-final: $(LP_GDS)
 $(LP_GDS): $(STAMPS)/lp_final.key
-	$(LP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(LP_ORFS) NUM_CORES=8 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 lp: $(LP_GDS)

@@ -132,3 +132,69 @@ No.  Failing case                                        Severity    Fix        
      last flow change of release 1.0.                                ``build/``, and its figures are compared with
                                                                      R4's.
 ===  ==================================================  ==========  ================================================  ========================================
+
+---------------------------------------
+3  Findings on the plan of release 1.2
+---------------------------------------
+
+The plan for release 1.2, the block of release 1.1 implemented again for
+lower clock power (Specification, section 11), was reviewed by reading it for
+ways in which it would fail, give a figure that is not valid, or break what
+releases 1.0 and 1.1 guarantee. Rows 22 to 27 are its findings. The runs that
+cover them are recorded in runs/15-release-1.2.rst.
+
+===  ==================================================  ==========  ================================================  ========================================
+No.  Failing case                                        Severity    Fix                                               Covered by
+===  ==================================================  ==========  ================================================  ========================================
+22   The macros are clocked through the gate, a lead     serious     Each lane's macro path (the lead cell and the     the tree judge (``scripts/judge_tree.tcl``)
+     cell and a root buffer, and the registers through               macro root) is chosen as a pair after the new     at slow and fast on every tree before
+     the gate, a buffer and the builder's tree, so the               tree is built (``flow/lp/balance.tcl``), and a    routing, the clock report on the routed
+     lead is the tree's depth less a fixed path. A                   tree is routed only with the lead and macro hold  database at both corners, and sign-off's
+     tree 0.1 ns quicker takes the lead of 1.1 (0.954                met at slow and fast.                             hold at both corners
+     to 1.074 ns at slow) below the 0.9 ns floor, and
+     macro hold fails.
+23   Each tap's delay cells were sized against 1.0's     serious     The tap buffer, both delay cells and the tap's    per-tap arrivals of free-running and
+     gated tree. If they stay and the gated tree gets                gate buffer are chosen after the new tree is      gated sinks in the tree judge and the
+     quicker by D, every path from gated to                          built, so that gated and free-running arrivals    clock report at both corners, and
+     free-running registers loses D of hold; 1.1's                   match at each tap (``flow/lp/balance.tcl``).      sign-off's setup and hold
+     worst hold path (+0.054 ns at fast) is one.
+24   The chip balances its clock to the block's mean     serious     The mean ``clk`` arrival stays within 0.1 ns of   goals on sign-off's arrival figures in
+     arrival at the port registers (2.921 ns at slow,                1.1's at slow and fast, the Liberty port arcs of  ``signoff/sldc_lp.toml``, the clock
+     1.263 ns at fast in 1.1). Sign-off measures the                 both releases are compared, 1.2 delivers its own  report's arrival check, and
+     budgets from the new mean, so a 1.2 that is 0.3                 scan chain list, and the integration notes say    ``scripts/compare_port_arcs.py`` in the
+     ns earlier passes alone while the chip loses 0.3                that the chip's patterns are generated again.     run record
+     ns on the ports.
+25   Tree changes in the shared clock script or          serious     1.2 is the flow variant ``lp`` with its own       the stage keys of 1.0 and 1.1 (no 1.0 or
+     configuration would rebuild 1.0 from its clock                  settings and scripts in ``flow/lp``; no input of  1.1 stage input changed), sign-off's
+     tree, so 1.0's database would no longer equal                   a 1.0 or 1.1 stage changed.                       record check on ``sldc`` and
+     R4's and sign-off's record check would fail on                                                                    ``sldc_eco1``, and the ``make signoff``
+     ``sldc`` and ``sldc_eco1``.                                                                                       from an empty ``build/``
+26   A power RTL patch would have no proof against       serious     Release 1.2 changes no RTL. Its ``files.synth``   sign-off's equiv and rtl checks on
+     1.1: equivalence compares only with the level's                 is 1.1's RTL synthesized with 1.0's settings.     ``sldc_lp`` and the lock check
+     own netlist.
+27   The power targets are tight: the clock pins alone   minor       1.1's clock power is broken down by cell kind     the breakdown tables of 1.1 and 1.2 in
+     cost about 6.9 mW, and dummy loads and thin leaf                first (``scripts/clock_power.py``), and the       the run record, and sign-off's power
+     nets are worth about 5 to 12 mW of the 13.5 mW                  breakdown decides the order of the levers. A      figures
+     cut.                                                            target missed by three different trees would be
+                                                                     listed with its best figure.
+===  ==================================================  ==========  ================================================  ========================================
+
+--------------------------------
+4  Findings on release 1.1
+--------------------------------
+
+Release 1.1 was reviewed after its sign-off. Rows 28 to 30 are its findings.
+
+===  ==================================================  ==========  ================================================  ========================================
+No.  Failing case                                        Severity    Fix                                               Covered by
+===  ==================================================  ==========  ================================================  ========================================
+28   The kit's extra DRC rules never ran on the 1.1      minor       ``make drc-extra`` runs them in a DRC-only run    ``make drc-extra DRC_LEVEL=sldc_eco1``
+     GDS.                                                            of a copy of the level whose shared settings      and ``DRC_LEVEL=sldc_lp``, recorded in
+                                                                     turn them on, once on each signed-off GDS.        runs/15-release-1.2.rst
+29   The reason for mutant survivor 109 was read from    minor       The mutant is written into a copy of the 1.1      run M1 (runs/14-mutant-109.rst)
+     the RTL and not simulated.                                      RTL and the bench runs on it
+                                                                     (``scripts/run_mutant.sh``).
+30   No single ``make signoff`` has built both           minor       ``make signoff`` builds and signs off 1.0, 1.1    one ``make signoff`` from a clean
+     releases from an empty ``build/``.                              and 1.2 and runs every own check on the three     checkout with an empty ``build/``
+                                                                     databases.
+===  ==================================================  ==========  ================================================  ========================================

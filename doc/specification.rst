@@ -757,3 +757,58 @@ ECO      Release  Change
                   Interface, section 6.3), and the lanes carry assertions on
                   their datapath clock (section 6.5)
 =======  =======  ==========================================================
+
+------------------------------
+11  Release 1.2: clock power
+------------------------------
+
+Releases 1.0 and 1.1 spend about 53.5 mW of the 132.6 mW workload power in the
+clock network, 40% of the total (sign-off's workload run, typical corner). The
+tree below the taps was grown with the tree builder's stock choices: dummy
+loads for balance, clusters of 8 sinks within 50 um, buffers every 100 um,
+and one buffer size throughout. Release 1.2 is the block of release 1.1
+implemented again for lower clock power. It is signed off as the level
+``sldc_lp`` with the limits of ``sldc``, and it is a drop-in replacement for
+1.1 at the chip.
+
+==========================  ==================================================
+Item                        Release 1.2
+==========================  ==================================================
+Function                    1.1's RTL and testbench, unchanged; no RTL change
+Netlist                     1.1's RTL synthesized with 1.0's settings, which is
+                            also sign-off's ``files.synth``, so equivalence
+                            proves the new layout against it
+Flow                        the flow variant ``lp`` with its own settings and
+                            scripts (``flow/lp``); no input of a 1.0 or 1.1
+                            stage changes, so both rebuild bit for bit
+Pins, outline, macros,      1.0's, unchanged; sign-off's frozen check keeps
+grid, reserved tracks       ports, pins, pin order and outline against 1.1's
+                            final database
+Placement                   each lane's logic inside its own slot (section
+                            8.2), the distributor and the arbiter in the
+                            centre band
+Clock                       1.0's trunk (section 8.6); below the taps a tree
+                            without dummy loads, with leaf clusters of up to 8
+                            sinks within 100 um, clock gates at the centre of
+                            their own registers and buffers sized from their
+                            loads. The tap delay cells and each lane's macro
+                            path are chosen after that tree is built
+Drop-in timing              mean ``clk`` arrival at the port registers within
+                            0.1 ns of 1.1's at slow and at fast (2.921 and
+                            1.263 ns), and the port arcs of the Liberty views
+                            compared with 1.1's
+Targets                     workload power at most 120 mW and clock network
+                            power at most 40 mW, both from sign-off's workload
+                            run; every figure of 1.1 still met, the macro lead
+                            of 0.9 to 1.3 ns at slow and macro hold at both
+                            corners included
+==========================  ==================================================
+
+Each tree is judged before routing, at slow and at fast, on its macro lead,
+hold at the macros, the arrival of the free-running registers and gates at
+each tap against the lane's gated registers, the registers' mean arrival and
+an estimate of its clock power; only a tree that meets them is routed. Three
+trees that meet them and still miss a power target, each a different and
+well-founded attempt, end the search; the target is then listed with its
+best figure and cause, and 1.1 stays the current release. The scan chains are
+stitched again on the new placement, so 1.2 delivers its own chain list.

@@ -36,3 +36,20 @@ max    = 120.0
 [[goal]]
 figure = "clock_power_mw"
 max    = 40.0
+
+# ------------------------------------------------------------
+# Drop-in clock arrival
+# ------------------------------------------------------------
+
+# The chip balances its clock to the block's mean clk arrival at the port
+# registers, 2.921 ns at slow and 1.263 ns at fast in release 1.1, and
+# release 1.2 stays within 0.1 ns of both, in func mode.
+[[goal]]
+figure = "clock_arrival_clk_func_slow_1p08V_125C_ns"
+min    = 2.821
+max    = 3.021
+
+[[goal]]
+figure = "clock_arrival_clk_func_fast_1p32V_m40C_ns"
+min    = 1.163
+max    = 1.363

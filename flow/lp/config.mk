@@ -13,8 +13,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 export FLOW_VARIANT = lp
 export LP_DIR       = $(PROJECT_DIR)/flow/lp
 
-# Release 1.2 runs at four threads, beside 1.0 and 1.1 at eight, and its
-# detailed routing repeats exactly at that count.
+# Release 1.2 places and builds its tree at four threads, beside 1.0 and
+# 1.1 at eight, and routes at eight (the Makefile's routing stages), so
+# each stage repeats exactly at its own count.
 export NUM_CORES    = 4
 
 # ------------------------------------------------------------
@@ -22,8 +23,9 @@ export NUM_CORES    = 4
 # ------------------------------------------------------------
 
 # Global placement is 1.0's. Each lane's cells are then drawn into their
-# own slot, ahead of the repair that buffers long nets and of the scan
-# chains, which are stitched into a chain list of 1.2's own.
+# own slot (lp/global_place.tcl), ahead of the repair that buffers long
+# nets and of the scan chains, which are stitched into a chain list of
+# 1.2's own.
 export POST_GLOBAL_PLACE_TCL = $(LP_DIR)/global_place.tcl
 export SCAN_CHAINS           = $(abspath $(WORK_HOME)/../scan-lp/chains.txt)
 
@@ -65,3 +67,14 @@ export LP_TRIM_CHOICES      = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_
 export LP_TREE_SLEW         = 0.15
 export LP_ARRIVAL_GOAL      = 3.305
 export LP_MACRO_LEAD        = 1.05
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+
+# 1.0's settings, with Metal2 and Metal3 less reserved in global routing
+# (lp/global_route.tcl): with 1.0's 0.65 and 0.5, run L1's first global
+# routing ended with 1,944 gcells over capacity, all in lane 0's slot.
+export PRE_GLOBAL_ROUTE_TCL = $(LP_DIR)/global_route.tcl
+export LP_ADJUST_METAL2     = 0.5
+export LP_ADJUST_METAL3     = 0.35
