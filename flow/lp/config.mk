@@ -73,8 +73,13 @@ export LP_MACRO_LEAD        = 1.05
 # ------------------------------------------------------------
 
 # 1.0's settings, with Metal2 and Metal3 less reserved in global routing
-# (lp/global_route.tcl): with 1.0's 0.65 and 0.5, run L1's first global
-# routing ended with 1,944 gcells over capacity, all in lane 0's slot.
+# (lp/global_route.tcl). On the same tree, 1.0's 0.65 and 0.5 left 1,944
+# overflows after global routing, all in lane 0's slot, 0.5 and 0.35 left
+# 313, and 0.4 and 0.25 left 43 (28 of them on Metal5 over lane 0's
+# verifier macros). Global routing therefore ends with those few, and
+# detailed routing, whose violations sign-off and the flow both count,
+# resolves them.
 export PRE_GLOBAL_ROUTE_TCL = $(LP_DIR)/global_route.tcl
-export LP_ADJUST_METAL2     = 0.5
-export LP_ADJUST_METAL3     = 0.35
+export LP_ADJUST_METAL2     = 0.4
+export LP_ADJUST_METAL3     = 0.25
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
