@@ -2,11 +2,12 @@
 L1: release 1.2, clock power (work in progress)
 ===============================================
 
+
 Release 1.2 is the block of release 1.1 implemented again for lower clock
 power (Specification, section 11), as the flow variant ``lp`` and the
 sign-off level ``sldc_lp``. This record holds the measurement of 1.1, the
-trees built and judged so far, and the state of the first routed run, L1.
-Release 1.2 is not signed off: L1 has not finished routing (section 5), and
+trees built and judged so far, and the first routing run, L1, which was
+stopped in global routing (section 4). Release 1.2 is not signed off, and
 1.1 stays the current release.
 
 1  Release 1.1's clock power
@@ -144,12 +145,39 @@ estimate only.
 4  Routing of L1
 ----------------
 
-Global routing of T7 with 1.0's layer adjustments (0.65 on Metal2, 0.5 on
-Metal3) ended with 1,944 overflows after 30 rounds, all in lane 0's slot
-(x 500 to 1,000 um, the band's north half), at a demand of 839,785 against
-688,234 in 1.0. With 0.5 and 0.35 it ended with 313. The ``lp`` variant now
-reserves 0.4 and 0.25 (``flow/lp/global_route.tcl``).
+L1 is ``make lp-final`` at commit ``c0e1e90``. Its tree stage rebuilt tree
+T7 bit for bit from the committed flow (the same ``4_cts.odb``), so the
+placement-stage results of ``lp`` repeat at four threads.
 
+Global routing of T7 was tried with three settings of the layer
+adjustments, the first two on a copy of T7's database:
+
+==========================  ================  ===========================
+Metal2 / Metal3 reserved    Overflows after   Where
+                            30 rounds
+==========================  ================  ===========================
+0.65 / 0.5 (1.0's)          1,944             lane 0's slot, x 500 to
+                                              1,000 um, the band's north
+                                              half
+0.5 / 0.35                  313               the same; 105 gcells of no
+                                              capacity beside lane 0's
+                                              verifier macros
+0.4 / 0.25                  43                28 of them on Metal5
+==========================  ================  ===========================
+
+The demand was 839,785 against 688,234 in 1.0 with 1.0's settings. L1 ran
+with 0.4 and 0.25 and let global routing end with its 43 overflows
+(``-allow_congestion``), for detailed routing to resolve. Its repair after
+global routing inserted 86 buffers on 70 nets and resized 7 cells, but the
+incremental global routing after it ran the 30 congestion rounds again and
+had not ended after 33 minutes at about 1.4 cores. L1 was stopped there,
+with no timing read at global routing and no detailed routing.
+
+The cause is placement: lane 0's slot holds the west end's status logic
+besides lane 0, and drawing lane 0's cells in left its east half at 85 to
+97% cell density in 100 um bins (1.0: 50 to 80%). Relaxing global routing
+moves that congestion to the later stages; the next attempt lowers the
+density there instead, and ``-allow_congestion`` is to be removed again.
 5  Release 1.1 rebuilt, and its extra DRC rules
 -----------------------------------------------
 
@@ -174,9 +202,12 @@ checked.
 6  Not done
 -----------
 
-* L1 has not finished routing in this session, so 1.2 has no final
+* L1 was stopped in global routing, so 1.2 has no routed or final
   database, no sign-off run, no views and no power figure from sign-off.
-  Its setup, hold, macro lead and mean arrival after routing are unknown.
+  Its setup, hold, macro lead and mean arrival after routing are unknown,
+  and no tree has yet been carried to sign-off, so none of the three
+  attempts that the plan allows has been spent.
+* ``flow/lp/config.mk`` still holds ``-allow_congestion`` from L1.
 * The kit's extra DRC rules on the 1.2 GDS were not run, since there is no
   1.2 GDS.
 * The Liberty port arcs of 1.2 were not compared with 1.1's.

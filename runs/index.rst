@@ -37,7 +37,8 @@ E3     d7be23e     ECO, sign-off       +0.187     0.00    +0.054          n/a   
 M1     f33304f     bench, mutant 109   n/a        n/a     n/a             n/a         n/a    n/a          `14-mutant-109.rst`
 E4     f7ae785     ECO, sign-off,      +0.187     0.00    +0.054          n/a         0      1,685,697    `15-release-1.2.rst`
                    extra DRC
-L1     54190d0     global route        -0.044     -0.12   +0.102 (macro)  43 (est.)   n/a    n/a          `15-release-1.2.rst`
+L1     c0e1e90     global route,       -0.044     -0.12   +0.102 (macro)  43          n/a    n/a          `15-release-1.2.rst`
+                   stopped
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
