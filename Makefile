@@ -173,7 +173,7 @@ bench-eco1: eco1-sources
 	signoff run signoff/sldc_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench-eco1
 
 # Release 1.2 runs 1.1's bench, so CI checks only its level's lock and
-# design. Where ../shared/lock is missing, as in CI, the lock check has
+# design. Where the locked copy is missing, as in CI, the lock check has
 # nothing to compare, and a run of it alone would judge nothing.
 lock-lp: eco1-sources
 	signoff run signoff/sldc_lp.toml --only lock,design --out $(BUILD)/signoff/ci-lock-lp

@@ -181,7 +181,7 @@ density there instead, and ``-allow_congestion`` is to be removed again.
 5  Release 1.1 rebuilt, and its extra DRC rules
 -----------------------------------------------
 
-This session's machine started with an empty ``build/``. ``make final``
+Run E4 started from an empty ``build/`` on a new machine. ``make final``
 rebuilt 1.0 and ``make eco1 check-eco1-except`` the ECO of 1.1 on it, at
 eight threads, from commit ``f7ae785``'s flow (the 1.0 and 1.1 stage inputs
 are unchanged since). ``signoff run signoff/sldc_eco1.toml`` then gave
