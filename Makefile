@@ -389,7 +389,9 @@ check-views-fault:
 # tree at four threads and routes at eight.
 # Every step runs even when one before it fails, so that one run reports
 # all of them. RECORD=--record renews runs/signoff.csv after a change
-# that moves the figures.
+# that moves the figures, and LP_RECORD=--record the rows of release 1.2
+# alone.
+LP_RECORD        ?= $(RECORD)
 ECO1_SIGNOFF_DIR := $(BUILD)/signoff/sldc_eco1
 ECO1_CHECKS       = CHECK_ODB=$(ECO1_FINAL) CHECK_GDS=$(ECO1_GDS) CHECK_SDC=$(ECO1_RESULTS)/6_final.sdc \
                     CHECK_SIGNOFF=$(ECO1_SIGNOFF_DIR) CHECK_RTL=$(ECO1_SRC)/rtl CHECK_OUT=$(ECO1)
@@ -417,7 +419,7 @@ signoff:
 	signoff run signoff/sldc_eco1.toml $(RECORD) --out $(ECO1_SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k check-routed-eco1 || status=1; \
 	wait $$lp_build || { status=1; tail -n 40 $(LP)/flow.log; }; \
-	signoff run signoff/sldc_lp.toml $(RECORD) --out $(LP_SIGNOFF_DIR) || status=1; \
+	signoff run signoff/sldc_lp.toml $(LP_RECORD) --out $(LP_SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k check-routed-lp views check-views || status=1; \
 	exit $$status
 
@@ -435,7 +437,7 @@ check-routed-eco1:
 signoff-lp:
 	status=0; \
 	$(MAKE) lp || status=1; \
-	signoff run signoff/sldc_lp.toml $(RECORD) --out $(LP_SIGNOFF_DIR) || status=1; \
+	signoff run signoff/sldc_lp.toml $(LP_RECORD) --out $(LP_SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k check-routed-lp views-lp check-views-lp || status=1; \
 	exit $$status
 
@@ -643,16 +645,15 @@ $(eval $(call lp_stage_key,lp_floorplan,Floorplan,\
   flow/floorplan.tcl flow/tracks.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl,$(LP_SYNTHED)))
 $(eval $(call lp_stage_key,lp_global_place,Placement,\
   $(LP_FLOORPLAN) $(LP_RESULTS)/2_floorplan.sdc flow/global_place.tcl flow/scan.tcl flow/supplies.tcl \
-  flow/lp/global_place.tcl flow/lp/slots.tcl,$(LP_FLOORPLAN)))
+  flow/lp/global_place.tcl flow/lp/slots.tcl flow/lp/even.tcl,$(LP_FLOORPLAN)))
 $(eval $(call lp_stage_key,lp_detail_place,Detailed placement,\
-  $(LP_GLOBAL) flow/padding.tcl flow/supplies.tcl flow/lp/legalize.tcl flow/lp/slots.tcl,$(LP_GLOBAL)))
+  $(LP_GLOBAL) flow/padding.tcl flow/supplies.tcl flow/lp/legalize.tcl flow/lp/slots.tcl flow/lp/even.tcl,$(LP_GLOBAL)))
 $(eval $(call lp_stage_key,lp_cts,Clock tree,\
   $(LP_PLACED) $(LP_RESULTS)/3_place.sdc constraints/sldc_func.sdc flow/clock_trunk.tcl flow/post_cts.tcl \
   flow/padding.tcl flow/supplies.tcl flow/lp/clock_tree.tcl flow/lp/post_cts.tcl flow/lp/balance.tcl \
   flow/lp/clock_groups.tcl flow/lp/size_tree.tcl flow/lp/trim_tree.tcl flow/lp/swap_master.tcl,$(LP_PLACED)))
 $(eval $(call lp_stage_key,lp_route,Routing,\
-  $(LP_CLOCKED) $(LP_RESULTS)/4_cts.sdc flow/global_route.tcl flow/clock_route.tcl flow/supplies.tcl flow/padding.tcl \
-  flow/lp/global_route.tcl,\
+  $(LP_CLOCKED) $(LP_RESULTS)/4_cts.sdc flow/global_route.tcl flow/clock_route.tcl flow/supplies.tcl flow/padding.tcl,\
   $(LP_CLOCKED)))
 $(eval $(call lp_stage_key,lp_eco,Routing repair,$(LP_DETAILED) flow/eco_antenna.tcl flow/padding.tcl flow/supplies.tcl,$(LP_DETAILED)))
 $(eval $(call lp_stage_key,lp_eco_electrical,Routing repair,\

@@ -29,6 +29,11 @@ export NUM_CORES    = 4
 export POST_GLOBAL_PLACE_TCL = $(LP_DIR)/global_place.tcl
 export SCAN_CHAINS           = $(abspath $(WORK_HOME)/../scan-lp/chains.txt)
 
+# Drawn in, a lane packs a band inside its slot's edge, so the density
+# in each slot is then evened out up to this limit (lp/even.tcl). In 1.0,
+# which routed, 100 um bins reached about 0.8.
+export LP_SLOT_DENSITY       = 0.7
+
 # ------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------
@@ -67,19 +72,3 @@ export LP_TRIM_CHOICES      = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_
 export LP_TREE_SLEW         = 0.15
 export LP_ARRIVAL_GOAL      = 3.305
 export LP_MACRO_LEAD        = 1.05
-
-# ------------------------------------------------------------
-# Routing
-# ------------------------------------------------------------
-
-# 1.0's settings, with Metal2 and Metal3 less reserved in global routing
-# (lp/global_route.tcl). On the same tree, 1.0's 0.65 and 0.5 left 1,944
-# overflows after global routing, all in lane 0's slot, 0.5 and 0.35 left
-# 313, and 0.4 and 0.25 left 43 (28 of them on Metal5 over lane 0's
-# verifier macros). Global routing therefore ends with those few, and
-# detailed routing, whose violations sign-off and the flow both count,
-# resolves them.
-export PRE_GLOBAL_ROUTE_TCL = $(LP_DIR)/global_route.tcl
-export LP_ADJUST_METAL2     = 0.4
-export LP_ADJUST_METAL3     = 0.25
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -10,5 +10,6 @@
 # (lp/legalize.tcl).
 set ::env(LP_SLOT_MARGIN) 300
 source $::env(LP_DIR)/slots.tcl
+source $::env(LP_DIR)/even.tcl
 
 source $::env(FLOW_DIR)/global_place.tcl

@@ -7,9 +7,15 @@ source $::env(FLOW_DIR)/padding.tcl
 
 # Legalization pushes some cells back over a slot's edge where both lanes
 # are packed against it, so the cells are drawn in again in rounds of
-# narrowing margins.
-foreach margin {300 100 50} {
-  set ::env(LP_SLOT_MARGIN) $margin
+# narrowing margins. The first round also evens out the density again,
+# since the repair after global placement added buffers.
+set ::env(LP_SLOT_MARGIN) 300
+source $::env(LP_DIR)/slots.tcl
+source $::env(LP_DIR)/even.tcl
+detailed_placement
+
+foreach slot_margin {100 50} {
+  set ::env(LP_SLOT_MARGIN) $slot_margin
   source $::env(LP_DIR)/slots.tcl
   detailed_placement
 }
