@@ -141,7 +141,8 @@ The plan for release 1.2, the block of release 1.1 implemented again for
 lower clock power (Specification, section 11), was reviewed by reading it for
 ways in which it would fail, give a figure that is not valid, or break what
 releases 1.0 and 1.1 guarantee. Rows 22 to 27 are its findings. The runs that
-cover them are recorded in runs/15-release-1.2.rst.
+cover them are recorded in runs/15-release-1.2.rst (trees T1 to T9, run L1)
+and runs/16-release-1.2.rst (runs C1 and L2).
 
 ===  ==================================================  ==========  ================================================  ========================================
 No.  Failing case                                        Severity    Fix                                               Covered by
@@ -198,3 +199,8 @@ No.  Failing case                                        Severity    Fix        
      releases from an empty ``build/``.                              and 1.2 and runs every own check on the three     checkout with an empty ``build/``
                                                                      databases.
 ===  ==================================================  ==========  ================================================  ========================================
+
+Row 28 ran on the 1.1 GDS (run E4, no marker). Its run on the 1.2 GDS and
+the ``make signoff`` of row 30 from a clean checkout are still open: run C1
+(runs/16-release-1.2.rst) signed off 1.0 from an empty ``build/`` but was
+stopped without a 1.1 sign-off or a 1.2 database.

@@ -1,5 +1,5 @@
 ===============================================
-L1: release 1.2, clock power (work in progress)
+L1: release 1.2, clock power, first routing run
 ===============================================
 
 
@@ -7,8 +7,8 @@ Release 1.2 is the block of release 1.1 implemented again for lower clock
 power (Specification, section 11), as the flow variant ``lp`` and the
 sign-off level ``sldc_lp``. This record holds the measurement of 1.1, the
 trees built and judged so far, and the first routing run, L1, which was
-stopped in global routing (section 4). Release 1.2 is not signed off, and
-1.1 stays the current release.
+stopped in global routing (section 4). The placement fix and the next runs
+are recorded in runs/16-release-1.2.rst.
 
 1  Release 1.1's clock power
 ----------------------------
@@ -207,7 +207,8 @@ checked.
   Its setup, hold, macro lead and mean arrival after routing are unknown,
   and no tree has yet been carried to sign-off, so none of the three
   attempts that the plan allows has been spent.
-* ``flow/lp/config.mk`` still holds ``-allow_congestion`` from L1.
+* ``flow/lp/config.mk`` held ``-allow_congestion`` at the end of L1; it was
+  removed with the placement fix (runs/16-release-1.2.rst).
 * The kit's extra DRC rules on the 1.2 GDS were not run, since there is no
   1.2 GDS.
 * The Liberty port arcs of 1.2 were not compared with 1.1's.

@@ -39,6 +39,9 @@ E4     f7ae785     ECO, sign-off,      +0.187     0.00    +0.054          n/a   
                    extra DRC
 L1     c0e1e90     global route,       -0.044     -0.12   +0.102 (macro)  43          n/a    n/a          `15-release-1.2.rst`
                    stopped
+C1     49f6db9     1.0 sign-off; 1.1   +0.187     0.00    +0.054          46 (1.2)    0      1,685,367    `16-release-1.2.rst`
+                   and 1.2 stopped
+L2     aecf4f4     routing repair      n/a        n/a     +0.100 (macro)  0           n/a    n/a          `16-release-1.2.rst`
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
@@ -54,3 +57,6 @@ overflow figure applies. E1's RTL commit is that of its scripts, and E1's
 TNS is the sum over its 31 failing endpoints. Its hold and DRC figures were not kept,
 since its sign-off was stopped once the ECO was changed.
 
+C1 is ``make signoff`` of a clean checkout with an empty ``build/``; its
+timing, DRC and area are 1.0's sign-off, and its overflow that of 1.2's
+global routing.

@@ -29,3 +29,6 @@ sldc_eco1,setup_slack_ns,0.186679
 sldc_eco1,synth_cells,81993
 sldc_eco1,timed_endpoints,77527
 sldc_eco1,wire_length_um,5.06236e+06
+sldc_lp,bench_bytes_per_cycle,4.8966
+sldc_lp,bench_verify_latency_cycles,5
+sldc_lp,synth_cells,81993
