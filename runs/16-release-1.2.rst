@@ -137,12 +137,23 @@ all 8 in one round. The clock repair then routed 21 tree nets that had
 left Metal4 and Metal5 again, and its routing ended with 2 violations on
 Metal4 in lane 3 (a short and a spacing fault) after 60 rounds.
 ``drc_repair.tcl`` routed 68 nets again in its first round, which left 1,
-and 74 in its second.
+and 74 in its second, which left 1 on Metal4 in lane 3 again. Its third
+round's global routing, the third in the same session, stopped with
+``GRT-0226`` (a net's rip-up type is Z where L was expected) and aborted,
+so the stage wrote nothing and L2 stopped there,
+without a final database. The first two calls in the session passed, so
+the likely cause is the router's state carried between calls; an OpenROAD
+issue thread reports the same message from antenna repair on a database
+read back from disk. Each round is to run in a session of its own.
 
 4  Not done
 -----------
 
-* L2 has no final database yet, so release 1.2 has no sign-off run, no
+* L2 stopped in its last routing repair (the third round of
+  ``flow/lp/drc_repair.tcl`` aborted in global routing), so the committed
+  flow does not yet reach a final database. The fix is one round a
+  session, with the flow's routing layer settings.
+* L2 has no final database, so release 1.2 has no sign-off run, no
   power or clock power figure from sign-off, no views, no Liberty port arc
   comparison, no clock power breakdown after the change and no layout
   picture. The own checks (``make check-routed-lp``) have not run on it.

@@ -41,7 +41,8 @@ L1     c0e1e90     global route,       -0.044     -0.12   +0.102 (macro)  43    
                    stopped
 C1     49f6db9     1.0 sign-off; 1.1   +0.187     0.00    +0.054          46 (1.2)    0      1,685,367    `16-release-1.2.rst`
                    and 1.2 stopped
-L2     aecf4f4     routing repair      n/a        n/a     +0.100 (macro)  0           n/a    n/a          `16-release-1.2.rst`
+L2     aecf4f4     routing repair,     n/a        n/a     +0.100 (macro)  0           n/a    n/a          `16-release-1.2.rst`
+                   stopped
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
