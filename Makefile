@@ -657,10 +657,11 @@ $(eval $(call lp_stage_key,lp_route,Routing,\
   $(LP_CLOCKED)))
 $(eval $(call lp_stage_key,lp_eco,Routing repair,$(LP_DETAILED) flow/eco_antenna.tcl flow/padding.tcl flow/supplies.tcl,$(LP_DETAILED)))
 $(eval $(call lp_stage_key,lp_eco_electrical,Routing repair,\
-  $(LP_ANTENNA) flow/extract.tcl flow/eco_electrical.tcl flow/padding.tcl flow/supplies.tcl flow/lp/drc_repair.tcl,\
+  $(LP_ANTENNA) flow/extract.tcl flow/eco_electrical.tcl flow/padding.tcl flow/supplies.tcl flow/global_route.tcl flow/lp/drc_repair.tcl,\
   $(LP_ANTENNA)))
 $(eval $(call lp_stage_key,lp_clock_repair,Routing repair,\
-  $(LP_REPAIRED) flow/clock_repair.tcl flow/tree_nets.tcl flow/lp/drc_repair.tcl,$(LP_REPAIRED)))
+  $(LP_REPAIRED) flow/clock_repair.tcl flow/tree_nets.tcl flow/global_route.tcl flow/padding.tcl \
+  flow/lp/drc_repair.tcl,$(LP_REPAIRED)))
 $(eval $(call lp_stage_key,lp_final,Routing,$(LP_ROUTED) $(LP_RESULTS)/5_route.sdc,$(LP_ROUTED)))
 
 .PHONY: lp-synth lp-floorplan lp-global-place lp-place lp-clock-tree lp-route lp-final lp
@@ -701,13 +702,19 @@ $(LP_REPAIRED): $(STAMPS)/lp_eco_electrical.key
 	RESULTS_DIR=$(LP_RESULTS) openroad -no_init -no_splash -threads 8 -exit flow/extract.tcl 2>&1 \
 	  | tee $(LP_LOGS)/5_4_extract.log
 	$(LP_OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(LP_LOGS)/5_4_eco.log
-	LP_DRC_DB=5_4_eco.odb LP_DRC_REPORT=5_route_eco_drc.rpt $(LP_OPENROAD) flow/lp/drc_repair.tcl 2>&1 \
-	  | tee $(LP_LOGS)/5_4_2_drc_repair.log
+	rm -f $(LP_REPORTS)/5_route_eco_drc_repair_*.rpt
+	for round in 1 2 3; do \
+	  LP_DRC_DB=5_4_eco.odb LP_DRC_REPORT=5_route_eco_drc.rpt LP_DRC_ROUND=$$round \
+	    $(LP_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LP_LOGS)/5_4_2_drc_repair_$$round.log; \
+	done
 
 $(LP_ROUTED): $(STAMPS)/lp_clock_repair.key
 	$(LP_OPENROAD) flow/clock_repair.tcl 2>&1 | tee $(LP_LOGS)/5_5_clock_repair.log
-	LP_DRC_DB=5_route.odb LP_DRC_REPORT=5_route_clock_repair_drc.rpt $(LP_OPENROAD) flow/lp/drc_repair.tcl 2>&1 \
-	  | tee $(LP_LOGS)/5_5_2_drc_repair.log
+	rm -f $(LP_REPORTS)/5_route_clock_repair_drc_repair_*.rpt
+	for round in 1 2 3; do \
+	  LP_DRC_DB=5_route.odb LP_DRC_REPORT=5_route_clock_repair_drc.rpt LP_DRC_ROUND=$$round \
+	    $(LP_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LP_LOGS)/5_5_2_drc_repair_$$round.log; \
+	done
 	$(LP_ORFS) NUM_CORES=8 do-5_route.sdc
 
 lp-final: $(LP_GDS)
