@@ -619,6 +619,7 @@ LP_CLOCKED    := $(LP_RESULTS)/4_cts.odb
 LP_DETAILED   := $(LP_RESULTS)/5_2_route.odb
 LP_ANTENNA    := $(LP_RESULTS)/5_3_fillcell.odb
 LP_REPAIRED   := $(LP_RESULTS)/5_4_eco.odb
+LP_CLOCK_REPAIRED := $(LP_RESULTS)/5_5_clock_repair.odb
 LP_ROUTED     := $(LP_RESULTS)/5_route.odb
 LP_FINAL      := $(LP_RESULTS)/6_final.odb
 LP_GDS        := $(LP_RESULTS)/6_final.gds
@@ -647,7 +648,8 @@ $(eval $(call lp_stage_key,lp_global_place,Placement,\
   $(LP_FLOORPLAN) $(LP_RESULTS)/2_floorplan.sdc flow/global_place.tcl flow/scan.tcl flow/supplies.tcl \
   flow/lp/global_place.tcl flow/lp/slots.tcl flow/lp/even.tcl,$(LP_FLOORPLAN)))
 $(eval $(call lp_stage_key,lp_detail_place,Detailed placement,\
-  $(LP_GLOBAL) flow/padding.tcl flow/supplies.tcl flow/lp/legalize.tcl flow/lp/slots.tcl flow/lp/even.tcl,$(LP_GLOBAL)))
+  $(LP_GLOBAL) flow/padding.tcl flow/supplies.tcl flow/lp/legalize.tcl flow/lp/slots.tcl flow/lp/even.tcl \
+  flow/lp/ties.tcl,$(LP_GLOBAL)))
 $(eval $(call lp_stage_key,lp_cts,Clock tree,\
   $(LP_PLACED) $(LP_RESULTS)/3_place.sdc constraints/sldc_func.sdc flow/clock_trunk.tcl flow/post_cts.tcl \
   flow/padding.tcl flow/supplies.tcl flow/lp/clock_tree.tcl flow/lp/post_cts.tcl flow/lp/balance.tcl \
@@ -662,6 +664,9 @@ $(eval $(call lp_stage_key,lp_eco_electrical,Routing repair,\
 $(eval $(call lp_stage_key,lp_clock_repair,Routing repair,\
   $(LP_REPAIRED) flow/clock_repair.tcl flow/tree_nets.tcl flow/global_route.tcl flow/padding.tcl \
   flow/lp/drc_repair.tcl,$(LP_REPAIRED)))
+$(eval $(call lp_stage_key,lp_timing,Routing repair,\
+  $(LP_CLOCK_REPAIRED) $(LP_RESULTS)/5_1_grt.sdc flow/lp/extract_corners.tcl flow/lp/eco_timing.tcl \
+  flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl,$(LP_CLOCK_REPAIRED)))
 $(eval $(call lp_stage_key,lp_final,Routing,$(LP_ROUTED) $(LP_RESULTS)/5_route.sdc,$(LP_ROUTED)))
 
 .PHONY: lp-synth lp-floorplan lp-global-place lp-place lp-clock-tree lp-route lp-final lp
@@ -708,12 +713,27 @@ $(LP_REPAIRED): $(STAMPS)/lp_eco_electrical.key
 	    $(LP_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LP_LOGS)/5_4_2_drc_repair_$$round.log; \
 	done
 
-$(LP_ROUTED): $(STAMPS)/lp_clock_repair.key
+$(LP_CLOCK_REPAIRED): $(STAMPS)/lp_clock_repair.key
 	$(LP_OPENROAD) flow/clock_repair.tcl 2>&1 | tee $(LP_LOGS)/5_5_clock_repair.log
 	rm -f $(LP_REPORTS)/5_route_clock_repair_drc_repair_*.rpt
 	for round in 1 2 3; do \
 	  LP_DRC_DB=5_route.odb LP_DRC_REPORT=5_route_clock_repair_drc.rpt LP_DRC_ROUND=$$round \
 	    $(LP_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LP_LOGS)/5_5_2_drc_repair_$$round.log; \
+	done
+	mv $(LP_RESULTS)/5_route.odb $@
+
+# Setup and hold repaired on the routed wires, extracted and scaled to
+# sign-off's corner factors, and the changed nets routed again.
+$(LP_ROUTED): $(STAMPS)/lp_timing.key
+	cp $(LP_CLOCK_REPAIRED) $(LP_RESULTS)/5_route.odb
+	LP_EXTRACT_DB=5_route.odb $(LP_OPENROAD) flow/lp/extract_corners.tcl 2>&1 \
+	  | tee $(LP_LOGS)/5_6_extract.log
+	LP_TIMING_DB=5_route.odb LP_TIMING_SDC=$(LP_RESULTS)/5_1_grt.sdc LP_TIMING_REPORT=5_route_timing_drc.rpt \
+	  $(LP_OPENROAD) flow/lp/eco_timing.tcl 2>&1 | tee $(LP_LOGS)/5_6_eco_timing.log
+	rm -f $(LP_REPORTS)/5_route_timing_drc_repair_*.rpt
+	for round in 1 2 3; do \
+	  LP_DRC_DB=5_route.odb LP_DRC_REPORT=5_route_timing_drc.rpt LP_DRC_ROUND=$$round \
+	    $(LP_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LP_LOGS)/5_6_2_drc_repair_$$round.log; \
 	done
 	$(LP_ORFS) NUM_CORES=8 do-5_route.sdc
 

@@ -69,6 +69,6 @@ export LP_LEAF_BUFFER       = sg13g2_buf_2
 # if routing moves both trees alike.
 export LP_SIZE_CHOICES      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export LP_TRIM_CHOICES      = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export LP_TREE_SLEW         = 0.15
-export LP_ARRIVAL_GOAL      = 3.305
+export LP_TREE_SLEW         = 0.12
+export LP_ARRIVAL_GOAL      = 3.15
 export LP_MACRO_LEAD        = 1.05

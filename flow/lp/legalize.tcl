@@ -20,8 +20,17 @@ foreach slot_margin {100 50} {
   detailed_placement
 }
 
+# Tie cells of the macros' pins go back beside those pins.
+source $::env(LP_DIR)/ties.tcl
+detailed_placement
+
 # The wire length optimizer runs here, followed by legalization, since
 # it leaves a few cells inside their neighbours' padding; the stock one
 # is off (ENABLE_DPO = 0).
 improve_placement
+detailed_placement
+
+# Diodes beside the macro pins whose tie cell still ended far away.
+::tie_diodes 150
+source $::env(FLOW_DIR)/supplies.tcl
 detailed_placement
