@@ -131,7 +131,12 @@ if {[llength $changed] > 0} {
     }
     $net clearGuides
   }
-  detailed_route -verbose 1 -output_drc [file join $::env(REPORTS_DIR) $::env(LP_TIMING_REPORT)]
+  # A resized cell can land on another net's kept wire, which this
+  # router may not move: in a scratch run on L3's database 46 faults
+  # stood through 16 of its 64 rounds (50 minutes). The rounds are
+  # therefore cut at 10, and flow/lp/drc_repair.tcl routes the nets of
+  # each fault, the kept one too, again in the sessions after this one.
+  detailed_route -verbose 1 -droute_end_iter 10 -output_drc [file join $::env(REPORTS_DIR) $::env(LP_TIMING_REPORT)]
 
   foreach guide $saved_guides {
     lassign $guide net layer via_layer box congested on_term jumper
