@@ -620,6 +620,7 @@ LP_DETAILED   := $(LP_RESULTS)/5_2_route.odb
 LP_ANTENNA    := $(LP_RESULTS)/5_3_fillcell.odb
 LP_REPAIRED   := $(LP_RESULTS)/5_4_eco.odb
 LP_CLOCK_REPAIRED := $(LP_RESULTS)/5_5_clock_repair.odb
+LP_TIMED      := $(LP_RESULTS)/5_6_timing.odb
 LP_ROUTED     := $(LP_RESULTS)/5_route.odb
 LP_FINAL      := $(LP_RESULTS)/6_final.odb
 LP_GDS        := $(LP_RESULTS)/6_final.gds
@@ -667,6 +668,9 @@ $(eval $(call lp_stage_key,lp_clock_repair,Routing repair,\
 $(eval $(call lp_stage_key,lp_timing,Routing repair,\
   $(LP_CLOCK_REPAIRED) $(LP_RESULTS)/5_1_grt.sdc flow/lp/extract_corners.tcl flow/lp/eco_timing.tcl \
   flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl,$(LP_CLOCK_REPAIRED)))
+$(eval $(call lp_stage_key,lp_timing2,Routing repair,\
+  $(LP_TIMED) $(LP_RESULTS)/5_1_grt.sdc flow/lp/extract_corners.tcl flow/lp/eco_timing.tcl \
+  flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl,$(LP_TIMED)))
 $(eval $(call lp_stage_key,lp_final,Routing,$(LP_ROUTED) $(LP_RESULTS)/5_route.sdc,$(LP_ROUTED)))
 
 .PHONY: lp-synth lp-floorplan lp-global-place lp-place lp-clock-tree lp-route lp-final lp
@@ -723,8 +727,10 @@ $(LP_CLOCK_REPAIRED): $(STAMPS)/lp_clock_repair.key
 	mv $(LP_RESULTS)/5_route.odb $@
 
 # Setup and hold repaired on the routed wires, extracted and scaled to
-# sign-off's corner factors, and the changed nets routed again.
-$(LP_ROUTED): $(STAMPS)/lp_timing.key
+# sign-off's corner factors, and the changed nets routed again, in two
+# passes: the routing of the first pass's changes costs some of what it
+# gained, which the second pass, on the new wires, takes back.
+$(LP_TIMED): $(STAMPS)/lp_timing.key
 	cp $(LP_CLOCK_REPAIRED) $(LP_RESULTS)/5_route.odb
 	LP_EXTRACT_DB=5_route.odb $(LP_OPENROAD) flow/lp/extract_corners.tcl 2>&1 \
 	  | tee $(LP_LOGS)/5_6_extract.log
@@ -734,6 +740,19 @@ $(LP_ROUTED): $(STAMPS)/lp_timing.key
 	for round in 1 2 3; do \
 	  LP_DRC_DB=5_route.odb LP_DRC_REPORT=5_route_timing_drc.rpt LP_DRC_ROUND=$$round \
 	    $(LP_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LP_LOGS)/5_6_2_drc_repair_$$round.log; \
+	done
+	mv $(LP_RESULTS)/5_route.odb $@
+
+$(LP_ROUTED): $(STAMPS)/lp_timing2.key
+	cp $(LP_TIMED) $(LP_RESULTS)/5_route.odb
+	LP_EXTRACT_DB=5_route.odb $(LP_OPENROAD) flow/lp/extract_corners.tcl 2>&1 \
+	  | tee $(LP_LOGS)/5_7_extract.log
+	LP_TIMING_DB=5_route.odb LP_TIMING_SDC=$(LP_RESULTS)/5_1_grt.sdc LP_TIMING_REPORT=5_route_timing2_drc.rpt \
+	  $(LP_OPENROAD) flow/lp/eco_timing.tcl 2>&1 | tee $(LP_LOGS)/5_7_eco_timing.log
+	rm -f $(LP_REPORTS)/5_route_timing2_drc_repair_*.rpt
+	for round in 1 2 3; do \
+	  LP_DRC_DB=5_route.odb LP_DRC_REPORT=5_route_timing2_drc.rpt LP_DRC_ROUND=$$round \
+	    $(LP_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LP_LOGS)/5_7_2_drc_repair_$$round.log; \
 	done
 	$(LP_ORFS) NUM_CORES=8 do-5_route.sdc
 
