@@ -43,6 +43,10 @@ C1     49f6db9     1.0 sign-off; 1.1   +0.187     0.00    +0.054          46 (1.
                    and 1.2 stopped
 L2     aecf4f4     routing repair,     n/a        n/a     +0.100 (macro)  0           n/a    n/a          `16-release-1.2.rst`
                    stopped
+L3     6c67593     GDS, sign-off       -0.555     -10.86  -0.002          0           0      1,544,894    `17-release-1.2.rst`
+                   failed
+C2     6c67593     stopped (1.0 and    n/a        n/a     n/a             n/a         n/a    n/a          `17-release-1.2.rst`
+                   1.2 routing)
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
