@@ -225,14 +225,38 @@ as its session times them (67 cells sized up, 18 pin swaps, 11 hold
 buffers); its routing left 64 faults, which round 1 of the routing repair
 (629 nets) cleared.
 
-The record of L4's sign-off follows in the next commit.
+``signoff run signoff/sldc_lp.toml`` on the database of that first pass
+(``--out build/signoff/sldc_lp_p1``) gave ``SIGNOFF FAIL``: 25 checks
+passed; routing, lvs, parasitics, slack, goals and record failed (record
+only because that run wrote no rows). Power 99.0 mW, clock network 19.8
+mW, hold +0.057 ns, port skew 0.322 ns, antenna passed. Setup read -0.149
+ns at slow (13 endpoints, lane 1's ``tape_buffer/verifier_select[2]`` to
+``verifier/tape_difference[53]``), and the mean ``clk`` arrival 3.033 ns at
+slow (at most 3.021) and 1.276 ns at fast. 35 signal nets were open: in the
+database they have guides and no wires, and none of their cells changed.
+Leaving its incremental mode, the global router destroys the wires of the
+nets that it routed again around the changes, and the detailed router was
+given only the changed nets. ``flow/lp/eco_timing.tcl`` now routes every
+signal net left without wires, and it and ``flow/lp/drc_repair.tcl`` now
+fail if any signal net of two pins or more has no wires; neither change
+has run yet. The second timing pass (commit ``9d4c16f``) took the first
+pass's -0.149 ns to +0.082 ns as its session times it, with 10 cells sized
+up; its final database keeps the 35 open nets and was not signed off.
+
+T12's routed arrival at slow, 3.033 ns, came 0.116 ns below its tree-stage
+3.149 ns, less than either earlier step, and misses the goal by 0.012 ns.
 
 7  Not done
 -----------
 
-* Release 1.2 has no signed-off database yet, and so no release run,
-  views, Liberty port arc comparison, extra DRC run or own checks
+* Release 1.2 has no signed-off database, and so no release run, views,
+  Liberty port arc comparison, extra DRC run or own checks
   (``make check-routed-lp``) on a final database.
+* The fix for the open nets and the new wire checks have not run; the
+  checks have not yet been seen to fail on a bad input.
+* The mean ``clk`` arrival at slow misses by 0.012 ns with T12; the goal
+  at the tree stage (``LP_ARRIVAL_GOAL``) is to come down by about 0.05 ns,
+  which is a third tree.
 * No ``make signoff`` of a clean checkout has built and signed off all
   three releases (C1 and C2 were stopped).
 * The cause of the two cells whose orientation differed between C2's and

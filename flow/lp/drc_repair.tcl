@@ -157,7 +157,9 @@ foreach guide $saved_guides {
   $restored setIsConnectedToTerm $on_term
   $restored setIsJumper $jumper
 }
-foreach net [dict values $chosen] {
+# every signal net of two pins or more, not only the routed ones
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     utl::error FLW 963 "Net [$net getName] left without wires"
   }

@@ -119,8 +119,23 @@ if {[llength $changed] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 972 "Timing repair: [dict size $touched] nets routed again."
   global_route -end_incremental
+
+  # Leaving the incremental mode, the global router destroys the wires of
+  # the nets that it routed again around the changes, beyond the changed
+  # nets: in run L4, 35 nets of unchanged cells were left with guides and
+  # no wires, and so open, since the detailed router was given only the
+  # changed nets. Every signal net without wires is routed here too.
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial]
+        || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] $net
+      incr unwired
+    }
+  }
+  utl::info FLW 972 "Timing repair: [dict size $touched] nets routed again, $unwired of them left without wires by the global router."
 
   set saved_guides {}
   foreach net [$block getNets] {
@@ -144,7 +159,9 @@ if {[llength $changed] > 0} {
     $restored setIsConnectedToTerm $on_term
     $restored setIsJumper $jumper
   }
-  foreach net [dict values $touched] {
+  # every signal net of two pins or more, not only the routed ones
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       utl::error FLW 973 "Timing repair left net [$net getName] without wires."
     }
