@@ -6,12 +6,15 @@
 # One corner a session: CORNER is slow or fast, ODB and SDC name the
 # database and its constraints, SPEF its parasitics if set (wires are
 # otherwise estimated from placement). REFERENCE, if set, is the
-# registers' mean clk arrival of the tree that the port budgets were set
-# on, at the same corner and with the same wires. The report gives the
-# arrival of each tree group, the balance of each tap against its lane's
-# gated registers, the macro lead, hold at the macros, the registers'
-# mean arrival and the worst slacks. The session exits with status 1 on
-# any fault:
+# registers' mean clk arrival that this stage should give: that of the
+# tree that the port budgets were set on, at the same corner and with the
+# same wires, or, for a tree that routing is known to move otherwise, the
+# routed arrival of that tree plus the step that routing took on a tree
+# of the same kind (runs/18-release-1.2.rst, section 2). The report
+# gives the arrival of each tree group, the balance of each tap against
+# its lane's gated registers, the macro lead, hold at the macros, the
+# registers' mean arrival and the worst slacks. The session exits with
+# status 1 on any fault:
 #   - a macro lead outside 0.9 to 1.3 ns at the slow corner
 #   - a hold miss at a macro pin, or a setup miss at the slow corner
 #   - a mean arrival more than 0.1 ns from REFERENCE

@@ -63,12 +63,13 @@ export LP_LEAF_BUFFER       = sg13g2_buf_2
 # The arrival goal is the registers' mean clock arrival, sign-off's
 # measure, at this stage, slow corner, wires estimated from placement.
 # 1.0's tree, which 1.1 kept, gave 3.229 ns here (1.620 at fast) and
-# 2.921 ns routed (1.263). This tree's arrival moves less from slow to
-# fast (0.48 of the slow figure against 0.50), so the goal stands 0.076
-# ns above 1.0's, which leaves both corners the same distance from 1.1's
-# if routing moves both trees alike.
+# 2.921 ns routed (1.263). Trees of this kind gain less from routing:
+# tree T12, judged at 3.149 ns, came to 3.033 routed (1.276 at fast), and
+# T11 gained 0.161 ns. The goal of 3.06 ns therefore expects about 2.90
+# to 2.94 ns routed at slow and about 1.23 at fast, near the middle of
+# the 0.1 ns allowed about 1.1's at both corners.
 export LP_SIZE_CHOICES      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export LP_TRIM_CHOICES      = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export LP_TREE_SLEW         = 0.12
-export LP_ARRIVAL_GOAL      = 3.15
+export LP_ARRIVAL_GOAL      = 3.06
 export LP_MACRO_LEAD        = 1.05
