@@ -676,6 +676,13 @@ $(eval $(call lp_stage_key,lp_final,Routing,$(LP_ROUTED) $(LP_RESULTS)/5_route.s
 .PHONY: lp-synth lp-floorplan lp-global-place lp-place lp-clock-tree lp-route lp-final lp
 
 # The netlist is 1.1's, synthesized with 1.0's settings (make eco1-synth).
+# 1.0's electrical and clock repairs route, and so write a routing
+# report, only when they change something. When the log of $(1) says that
+# nothing changed ($(2)), the routing repair after it is given an empty
+# report $(3); a report that is missing otherwise stops the routing repair
+# (FLW 960).
+lp_no_routing = if grep -q '$(2)' $(LP_LOGS)/$(1); then : > $(LP_REPORTS)/$(3); fi
+
 lp-synth: $(LP_SYNTHED)
 $(LP_SYNTHED): $(STAMPS)/lp_synth.key
 	@mkdir -p $(LP_RESULTS) $(LP_REPORTS) $(LP_LOGS)
@@ -710,16 +717,18 @@ $(LP_ANTENNA): $(STAMPS)/lp_eco.key
 $(LP_REPAIRED): $(STAMPS)/lp_eco_electrical.key
 	RESULTS_DIR=$(LP_RESULTS) openroad -no_init -no_splash -threads 8 -exit flow/extract.tcl 2>&1 \
 	  | tee $(LP_LOGS)/5_4_extract.log
+	rm -f $(LP_REPORTS)/5_route_eco_drc.rpt $(LP_REPORTS)/5_route_eco_drc_repair_*.rpt
 	$(LP_OPENROAD) flow/eco_electrical.tcl 2>&1 | tee $(LP_LOGS)/5_4_eco.log
-	rm -f $(LP_REPORTS)/5_route_eco_drc_repair_*.rpt
+	$(call lp_no_routing,5_4_eco.log,Electrical repair: 0 cells added or resized,5_route_eco_drc.rpt)
 	for round in 1 2 3; do \
 	  LP_DRC_DB=5_4_eco.odb LP_DRC_REPORT=5_route_eco_drc.rpt LP_DRC_ROUND=$$round \
 	    $(LP_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LP_LOGS)/5_4_2_drc_repair_$$round.log; \
 	done
 
 $(LP_CLOCK_REPAIRED): $(STAMPS)/lp_clock_repair.key
+	rm -f $(LP_REPORTS)/5_route_clock_repair_drc.rpt $(LP_REPORTS)/5_route_clock_repair_drc_repair_*.rpt
 	$(LP_OPENROAD) flow/clock_repair.tcl 2>&1 | tee $(LP_LOGS)/5_5_clock_repair.log
-	rm -f $(LP_REPORTS)/5_route_clock_repair_drc_repair_*.rpt
+	$(call lp_no_routing,5_5_clock_repair.log,Clock repair: 0 of [0-9]* tree nets off,5_route_clock_repair_drc.rpt)
 	for round in 1 2 3; do \
 	  LP_DRC_DB=5_route.odb LP_DRC_REPORT=5_route_clock_repair_drc.rpt LP_DRC_ROUND=$$round \
 	    $(LP_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LP_LOGS)/5_5_2_drc_repair_$$round.log; \

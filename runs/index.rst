@@ -47,6 +47,9 @@ L3     6c67593     GDS, sign-off       -0.555     -10.86  -0.002          0     
                    failed
 C2     6c67593     stopped (1.0 and    n/a        n/a     n/a             n/a         n/a    n/a          `17-release-1.2.rst`
                    1.2 routing)
+L4     3d8b56d     GDS, sign-off       -0.149     n/a     +0.057          0           0      1,555,892    `17-release-1.2.rst`
+                   failed (first
+                   timing pass)
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
