@@ -7,6 +7,10 @@ SHELL         := /bin/bash
 .SHELLFLAGS   := -o pipefail -ec
 .DEFAULT_GOAL := place
 
+# A stage whose recipe fails part way loses its result, so that the next
+# run does the whole stage again rather than take a half-made database.
+.DELETE_ON_ERROR:
+
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
@@ -621,6 +625,7 @@ LP_ANTENNA    := $(LP_RESULTS)/5_3_fillcell.odb
 LP_REPAIRED   := $(LP_RESULTS)/5_4_eco.odb
 LP_CLOCK_REPAIRED := $(LP_RESULTS)/5_5_clock_repair.odb
 LP_TIMED      := $(LP_RESULTS)/5_6_timing.odb
+LP_TIMED2     := $(LP_RESULTS)/5_7_timing2.odb
 LP_ROUTED     := $(LP_RESULTS)/5_route.odb
 LP_FINAL      := $(LP_RESULTS)/6_final.odb
 LP_GDS        := $(LP_RESULTS)/6_final.gds
@@ -671,6 +676,9 @@ $(eval $(call lp_stage_key,lp_timing,Routing repair,\
 $(eval $(call lp_stage_key,lp_timing2,Routing repair,\
   $(LP_TIMED) $(LP_RESULTS)/5_1_grt.sdc flow/lp/extract_corners.tcl flow/lp/eco_timing.tcl \
   flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl,$(LP_TIMED)))
+$(eval $(call lp_stage_key,lp_legalize,Routing repair,\
+  $(LP_TIMED2) flow/lp/eco_legalize.tcl flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl \
+  flow/supplies.tcl,$(LP_TIMED2)))
 $(eval $(call lp_stage_key,lp_final,Routing,$(LP_ROUTED) $(LP_RESULTS)/5_route.sdc,$(LP_ROUTED)))
 
 .PHONY: lp-synth lp-floorplan lp-global-place lp-place lp-clock-tree lp-route lp-final lp
@@ -752,7 +760,7 @@ $(LP_TIMED): $(STAMPS)/lp_timing.key
 	done
 	mv $(LP_RESULTS)/5_route.odb $@
 
-$(LP_ROUTED): $(STAMPS)/lp_timing2.key
+$(LP_TIMED2): $(STAMPS)/lp_timing2.key
 	cp $(LP_TIMED) $(LP_RESULTS)/5_route.odb
 	LP_EXTRACT_DB=5_route.odb $(LP_OPENROAD) flow/lp/extract_corners.tcl 2>&1 \
 	  | tee $(LP_LOGS)/5_7_extract.log
@@ -764,6 +772,21 @@ $(LP_ROUTED): $(STAMPS)/lp_timing2.key
 	    $(LP_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LP_LOGS)/5_7_2_drc_repair_$$round.log; \
 	done
 	$(LP_ORFS) NUM_CORES=8 do-5_route.sdc
+	mv $(LP_RESULTS)/5_route.odb $@
+
+# Cells that the timing repair sized up and its locked legalization left
+# overlapping a neighbour are legalized with every cell free to move, and
+# the nets of the moved cells routed again (flow/lp/eco_legalize.tcl).
+$(LP_ROUTED): $(STAMPS)/lp_legalize.key
+	cp $(LP_TIMED2) $(LP_RESULTS)/5_route.odb.new
+	mv $(LP_RESULTS)/5_route.odb.new $@
+	LP_LEGALIZE_DB=5_route.odb LP_LEGALIZE_REPORT=5_route_legalize_drc.rpt \
+	  $(LP_OPENROAD) flow/lp/eco_legalize.tcl 2>&1 | tee $(LP_LOGS)/5_8_legalize.log
+	rm -f $(LP_REPORTS)/5_route_legalize_drc_repair_*.rpt
+	for round in 1 2 3; do \
+	  LP_DRC_DB=5_route.odb LP_DRC_REPORT=5_route_legalize_drc.rpt LP_DRC_ROUND=$$round \
+	    $(LP_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LP_LOGS)/5_8_2_drc_repair_$$round.log; \
+	done
 
 lp-final: $(LP_GDS)
 $(LP_GDS): $(STAMPS)/lp_final.key

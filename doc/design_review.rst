@@ -141,8 +141,9 @@ The plan for release 1.2, the block of release 1.1 implemented again for
 lower clock power (Specification, section 11), was reviewed by reading it for
 ways in which it would fail, give a figure that is not valid, or break what
 releases 1.0 and 1.1 guarantee. Rows 22 to 27 are its findings. The runs that
-cover them are recorded in runs/15-release-1.2.rst (trees T1 to T9, run L1)
-and runs/16-release-1.2.rst (runs C1 and L2).
+cover them are recorded in runs/15-release-1.2.rst (trees T1 to T9, run L1),
+runs/16-release-1.2.rst (runs C1 and L2), runs/17-release-1.2.rst (runs L3
+and L4) and runs/18-release-1.2.rst (tree T13, runs C3, L5 and C4).
 
 ===  ==================================================  ==========  ================================================  ========================================
 No.  Failing case                                        Severity    Fix                                               Covered by

@@ -1,0 +1,153 @@
+=======================================
+Release 1.2: tree T13, runs L5 and C3
+=======================================
+
+Run L4 (runs/17-release-1.2.rst, section 6) ended with 35 open nets, setup
+at -0.149 ns after the first timing pass and a mean ``clk`` arrival of
+3.033 ns at slow, 0.012 ns over. This record covers the test of the fix
+for the open nets, tree T13 with a lower arrival goal, run L5 (T13 to
+sign-off) and run C3 (``make signoff`` of a clean checkout).
+
+1  The open-net fix, and the wire checks on a bad input
+--------------------------------------------------------
+
+``flow/lp/eco_timing.tcl`` of commit ``e25c75d`` routes every signal net
+that the global router leaves without wires when it leaves its incremental
+mode, and fails (``FLW 973``) if any signal net of two pins or more has no
+wires after its detailed routing; ``flow/lp/drc_repair.tcl`` fails the same
+way (``FLW 963``).
+
+The timing pass was run in a scratch folder on L4's clock-repaired
+database, with L4's extracted parasitics, as the flow's first pass runs
+it. It read -0.652 ns of setup and +0.012 ns of hold before the repair and
++0.073 / +0.055 ns after it (74 cells sized up, swapped or added, 11 of
+them hold buffers), as L4's pass did. It then found the same 35 nets left
+without wires by the global router, routed them with the 160 changed nets
+(``FLW 972``: 195 nets routed again, 35 of them left without wires), and
+ended its detailed routing with no net left without wires, so ``FLW 973``
+did not fire. The scratch run was stopped in its first routing-repair
+round; the flow's own run of the stage is L5's (section 3).
+
+As the bad input, round 1 of ``flow/lp/drc_repair.tcl`` was run on L4's
+first-pass database (``5_6_timing.odb``, 35 open nets) with a routing
+report of one marker. The round routed the 28 nets within 5 um of the
+marker and then stopped with ``FLW 963`` (net
+``lane_slot[0].lane_unit/parser/_0513_`` left without wires), exit status
+1. The same test in ``flow/lp/eco_timing.tcl`` (``FLW 973``) has not been
+seen to fail: no bad input for it was made.
+
+2  Tree T13
+-----------
+
+T12's routed arrival at slow came 0.116 ns below its tree-stage figure
+(3.149 to 3.033 ns), and at fast 0.251 ns below (1.527 to 1.276 ns); 1.0's
+tree came 0.308 and 0.357 ns below. The judge's reference, 1.0's tree at
+the same stage (3.229 / 1.620 ns), therefore let T12 through with a routed
+arrival 0.112 ns above 1.1's. T13 is T12's placement and tree with the
+arrival goal (``LP_ARRIVAL_GOAL``) lowered from 3.15 to 3.06 ns, which only
+shortens the tap delays. It was judged twice at each corner: against 1.0's
+tree, and against the reference calibrated on T12's routing step, that is
+1.1's routed arrival plus T12's step (2.921 + 0.116 = 3.037 ns at slow,
+1.263 + 0.251 = 1.514 ns at fast). Against 1.0's tree T13 stands -0.149 /
+-0.120 ns off, a fault under the old reference; against the calibrated
+one it stands +0.043 / -0.014 ns off and meets every criterion. T12,
+judged against the calibrated reference, would have stood +0.112 ns off
+at slow and been turned back, which is what its routed figure showed.
+
+================================  ===============  ===============
+Figure (slow unless noted)        T12b (3.15 ns)   T13 (3.06 ns)
+================================  ===============  ===============
+worst tap offset                  +0.113 ns        +0.113 ns
+macro lead, slow                  1.025 to 1.070   1.024 to 1.073
+                                  ns               ns
+macro lead, fast                  0.422 to 0.451   0.422 to 0.452
+                                  ns               ns
+hold at the macro pins            +0.238 / +0.100  +0.238 / +0.100
+(slow / fast)                     ns               ns
+registers' mean arrival           3.149 / 1.527    3.080 / 1.500
+(slow / fast)                     ns               ns
+against the calibrated            +0.112 / +0.013  +0.043 / -0.014
+reference (slow / fast)           ns               ns
+worst setup, slow                 +0.017 ns        +0.017 ns
+last-level nets, sinks a net      2,364, 5.36      2,362, 5.36
+tree buffers (buf_1/2/4/8/16)     82/552/1,844/    82/552/1,844/
+                                  521/404          523/406
+tap delay cells                   not recorded     22
+clock power, placement estimate   29.7 mW          29.7 mW
+================================  ===============  ===============
+
+The judge's logs are in the working folder (``judge_slow.log``,
+``judge_fast.log``, ``power.log`` of the tree stage); the figures above
+were read from them. The clock power estimate is
+``scripts/clock_power_estimate.tcl`` on placement-estimated wires and the
+typical SRAM view, so it is an estimate only. T13 goes to sign-off as the
+third tree; no power target has been missed by any tree, so the three-tree
+limit is not in play.
+
+3  Run C3
+---------
+
+C3 was ``make signoff LP_RECORD=--record`` in a fresh clone of commit
+``af98f7f`` (tree T13) with an empty ``build/``, started at 15:23. Its 1.2
+flow reached detailed routing in 35 minutes, with no overflow in global
+routing; detailed routing took 33 minutes and ended with no violation,
+and one round of antenna repair cleared 6 nets with 7 diodes. It then
+stopped in the routing repair
+after the electrical repair: 1.0's electrical repair, which 1.2 shares,
+routes and writes its routing report only when it changes a cell, and on
+this database it changed none, so round 1 of the routing repair found no
+report and stopped (``FLW 960``), as it is written to. Commit ``8d866ae``
+gives the routing repair an empty report when the electrical or the clock
+repair logs that it changed nothing, and removes a stale report before
+either runs; a report that is missing otherwise still stops the flow.
+C3's 1.0 build had reached its final stage; the run was stopped there,
+since its 1.2 result would have been a sign-off of missing files. C3 does
+not count as the clean-checkout run.
+
+C3's failed stage had left its database (``5_4_eco.odb``) in place, which
+a second ``make`` would have taken as done. The Makefile now deletes the
+result of a stage whose recipe fails (``.DELETE_ON_ERROR``).
+
+4  Run L5: tree T13 to sign-off
+-------------------------------
+
+L5 is C3's build folder taken on from its antenna stage by ``make lp`` with
+the flow of commit ``8d866ae``, whose only change from C3's commit is the
+empty report of section 3; every stage key of C3 held, so nothing before
+the electrical repair ran again. Its stages up to the antenna repair are
+therefore those of a clean checkout of ``af98f7f``.
+
+* Global routing: no overflow, demand 764,499 (L4: 764,546). Its repair
+  took setup from -0.075 to +0.007 ns on estimated wires (104 cells sized
+  up, 34 buffers, 19 pin swaps) and inserted 61 hold buffers.
+* Detailed routing: no violation after three rounds; one round of
+  antenna repair cleared 6 nets with 7 diodes.
+* Electrical repair: nothing to change, so no routing and an empty report
+  for the routing repair, whose three rounds found nothing.
+* Clock repair: 17 of 1,188 tree nets routed again onto Metal4 and
+  Metal5; their routing left 2 faults, which round 1 of the routing repair
+  (38 nets) cleared.
+* Timing repair, first pass: -0.434 ns of setup (-6.41 ns in all) and
+  -0.007 ns of hold before, +0.039 / +0.051 ns after as its session times
+  them (60 cells sized up, 18 pin swaps, 9 hold buffers). The global router
+  left 42 nets without wires on leaving its incremental mode; they were
+  routed with the changed nets (181 in all), and no net was left without
+  wires. The routing left 61 faults, and round 1 of the routing repair
+  routed 534 nets within 5 um of them.
+* Timing repair, second pass, on the wires of the first: -0.036 ns of
+  setup (-0.10 ns in all) and +0.051 ns of hold before, +0.055 / +0.051 ns
+  after (7 cells sized up, 7 pin swaps). The global router left 21 nets
+  without wires, routed with the changed nets (35 in all); its routing
+  left 6 faults, and round 1 of the routing repair (57 nets) cleared
+  them; rounds 2 and 3 found nothing.
+* Fill, final report and GDS at 19:29, two hours after the electrical
+  repair began, on a machine shared with run C4.
+
+The final database has 246 lane cells outside their slot (lane 0: 105,
+lane 1: 34, lane 2: 9, lane 3: 98) and 5,076 mm of half-perimeter wire on
+94,517 signal nets (``scripts/lane_slots.tcl``); 1.1's final database has
+8,401 and 4,554 mm (runs/15-release-1.2.rst, section 2). The picture
+(``runs/sldc_lp_routed.png``, ``scripts/layout_picture.tcl`` on L5's final
+database) shows each lane in its own slot, coloured as in the README.
+
+.. image:: sldc_lp_routed.png
