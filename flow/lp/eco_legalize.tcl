@@ -3,15 +3,17 @@
 # Legalization of the routed database after the timing repair
 # ============================================================
 
-# A session of its own on the database of the second timing pass. In run
-# L5 the first pass's detailed placement, with every unchanged cell
-# locked, reported no failure and still left 17 cells sized up on top of
-# a neighbour (sign-off's placement check, and check_placement on the
-# pass's database). Here every cell may move, the legalizer moves only
-# the cells that overlap or break the padding, and only the nets of
-# moved cells are routed again, as the timing repair routes its own. The
-# session fails if the placement is still not legal (DPL 33) or if a
-# signal net is left without wires.
+# A session of its own on the database of the second timing pass. 1.0's
+# electrical repair (flow/eco_electrical.tcl) locks every unchanged cell
+# around its legalization and sets them free again only when it changed
+# a cell. In run L5 it changed none, so every cell stayed locked, the
+# cells that the timing repair then sized up were locked too, and its
+# legalization left 18 of them on top of a neighbour (sign-off's
+# placement check). Here every locked cell is set free, the legalizer
+# moves only the cells that overlap or break the padding, and only the
+# nets of moved cells are routed again, as the timing repair routes its
+# own. The session fails if the placement is still not legal (DPL 33) or
+# if a signal net is left without wires.
 set database [file join $::env(RESULTS_DIR) $::env(LP_LEGALIZE_DB)]
 set report   [file join $::env(REPORTS_DIR) $::env(LP_LEGALIZE_REPORT)]
 read_db $database
@@ -21,6 +23,15 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
+
+set freed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+utl::info FLW 983 "Legalization: $freed locked cells set free."
 
 remove_fillers
 source $::env(FLOW_DIR)/global_route.tcl
