@@ -201,7 +201,7 @@ No.  Failing case                                        Severity    Fix        
                                                                      databases.
 ===  ==================================================  ==========  ================================================  ========================================
 
-Row 28 ran on the 1.1 GDS (run E4, no marker). Its run on the 1.2 GDS and
-the ``make signoff`` of row 30 from a clean checkout are still open: run C1
-(runs/16-release-1.2.rst) signed off 1.0 from an empty ``build/`` but was
-stopped without a 1.1 sign-off or a 1.2 database.
+Row 28 ran on the 1.1 GDS (run E4, no marker). Its run on a 1.2 GDS and
+the ``make signoff`` of row 30 from a clean checkout are still open: runs
+C1 to C4 (runs/16-release-1.2.rst to runs/18-release-1.2.rst) were each
+stopped before a 1.2 sign-off, and release 1.2 has no signed-off GDS yet.

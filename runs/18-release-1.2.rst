@@ -151,3 +151,66 @@ lane 1: 34, lane 2: 9, lane 3: 98) and 5,076 mm of half-perimeter wire on
 database) shows each lane in its own slot, coloured as in the README.
 
 .. image:: sldc_lp_routed.png
+
+``signoff run signoff/sldc_lp.toml --release --record`` was refused
+(``SIGNOFF ERROR``: the record is written in a run of its own). The
+``--record`` run that followed was lost when the extra DRC run beside it
+was stopped, after its first checks: lock, design, bench, size,
+structure, antenna, coverage, crossings and equiv passed, and
+``placement`` failed on 18 overlapping cells and 18 padding faults, all
+in the lanes' tape buffers, parsers and verifiers. ``check_placement`` on
+each stage's database found them first in the first timing pass's
+database, and none before it.
+
+The cause: 1.0's electrical repair (``flow/eco_electrical.tcl``) locks
+every unchanged cell around its legalization and sets them free again
+only when it has changed a cell. In L4 it changed two; in L5 it changed
+none, so all 95,239 cells stayed locked. The timing repair locks only
+cells that are free, so the cells that it sized up were locked as well,
+and its legalization, which reported no failure, left 18 of them on a
+neighbour. The new stage ``flow/lp/eco_legalize.tcl`` (commits
+``63d37eb`` and ``833dc5c``), after the second timing pass, sets every
+locked cell free, legalizes, and routes the nets of the moved cells again
+with the same wire checks; the routing repair follows it. The fix sits in
+a stage of its own, after the passes, so that the stages already built
+keep their inputs; the timing repair itself still inherits the locks.
+
+A partial sign-off of the database before the new stage (``--only`` the
+placement, frozen, electrical, parasitics, slack, macros, power, clocks,
+routing and goals checks, out folder ``sldc_lp_pre``) also found setup at
+slow 0.0019 ns short on one endpoint (lane 2's
+``tape_buffer/verifier_select[0]`` to ``verifier/tape_difference[6]``),
+which the timing repair's session had read at +0.055 ns.
+
+5  Run C4
+---------
+
+C4 was ``make signoff LP_RECORD=--record`` in a fresh clone of commit
+``8d866ae`` with an empty ``build/``, started at 17:20 beside L5 and at a
+lower priority from 18:27. It was stopped at 20:00, with 1.0 in its
+sign-off and 1.2 in its clock repair, once L5 showed that the 1.2 flow of
+that commit leaves overlapping cells: its 1.2 sign-off would have failed
+the placement check. C4 does not count as the clean-checkout run.
+
+6  Not done
+-----------
+
+* Release 1.2 has no signed-off database. L5's final database with the
+  legalization stage had not been signed off when this record was
+  written; its sign-off, release run, own checks (``make
+  check-routed-lp``), views, Liberty port arc comparison, clock power
+  breakdown and the extra DRC run on its GDS remain.
+* The setup miss of 0.002 ns at slow on one path of lane 2, read at
+  +0.055 ns by the timing repair's session, is open unless the legalized
+  database's sign-off clears it.
+* The timing repair (``flow/lp/eco_timing.tcl``) still inherits the
+  locked cells from 1.0's electrical repair when that changed nothing;
+  the new stage repairs the result, not the cause.
+* ``tests/open_net_fault.sh``, the planted open net for both wire checks,
+  was started once on L4's first-pass database and stopped after 40
+  minutes in the routing repair's round on a busy machine, before either
+  check ran. ``FLW 963`` has been seen to fail on L4's database with its
+  35 open nets (section 1); ``FLW 973`` and the legalization stage's
+  ``FLW 982`` have not been seen to fail.
+* No ``make signoff`` of a clean checkout has built and signed off all
+  three releases (C1 to C4 were stopped).

@@ -50,6 +50,14 @@ C2     6c67593     stopped (1.0 and    n/a        n/a     n/a             n/a   
 L4     3d8b56d     GDS, sign-off       -0.149     n/a     +0.057          0           0      1,555,892    `17-release-1.2.rst`
                    failed (first
                    timing pass)
+C3     af98f7f     stopped (1.2        n/a        n/a     n/a             0 (1.2)     n/a    n/a          `18-release-1.2.rst`
+                   routing repair)
+L5     8d866ae     GDS; partial        -0.002     -0.002  n/a             0           n/a    n/a          `18-release-1.2.rst`
+                   sign-off failed
+                   (placement)
+C4     8d866ae     stopped (1.0        n/a        n/a     n/a             n/a         n/a    n/a          `18-release-1.2.rst`
+                   sign-off, 1.2
+                   clock repair)
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
@@ -64,6 +72,10 @@ ECO 1 on 1.0's final database; their global routing is incremental, so no
 overflow figure applies. E1's RTL commit is that of its scripts, and E1's
 TNS is the sum over its 31 failing endpoints. Its hold and DRC figures were not kept,
 since its sign-off was stopped once the ECO was changed.
+
+L4's TNS was not kept: sign-off's report lists only the five worst paths.
+L5's figures come from a partial sign-off before its legalization stage;
+its first stages are C3's, built from an empty ``build/``.
 
 C1 is ``make signoff`` of a clean checkout with an empty ``build/``; its
 timing, DRC and area are 1.0's sign-off, and its overflow that of 1.2's
