@@ -180,7 +180,15 @@ placement, frozen, electrical, parasitics, slack, macros, power, clocks,
 routing and goals checks, out folder ``sldc_lp_pre``) also found setup at
 slow 0.0019 ns short on one endpoint (lane 2's
 ``tape_buffer/verifier_select[0]`` to ``verifier/tape_difference[6]``),
-which the timing repair's session had read at +0.055 ns.
+which the timing repair's session had read at +0.055 ns. Its other
+figures: power 99.07 mW and clock network 19.90 mW (both goals met), mean
+``clk`` arrival at the port registers 2.952 ns at slow and 1.247 ns at
+fast (goals met; T13's judge, with T12's routing step, had predicted
+2.964 and 1.249 ns), hold +0.051 ns, port skew 0.355 ns, 95,248 placed
+cells, 57.71% utilization. The routing check failed on 11 Metal1 shorts,
+all at the overlapping cells, and the goals check could not judge the
+bench figure, which a run of those checks alone does not measure; the
+frozen, electrical, parasitics, macros, power and clocks checks passed.
 
 5  Run C4
 ---------
