@@ -190,6 +190,31 @@ all at the overlapping cells, and the goals check could not judge the
 bench figure, which a run of those checks alone does not measure; the
 frozen, electrical, parasitics, macros, power and clocks checks passed.
 
+``make lp`` then ran the new stage on the second pass's database: it set
+95,239 locked cells free, moved 69 cells and routed 158 nets again (none
+left without wires by the global router); its routing left 55 faults,
+which round 1 of the routing repair (537 nets) cleared, and the final
+stage wrote the GDS at 21:03. ``signoff run signoff/sldc_lp.toml
+--record --out build/signoff/sldc_lp`` on that database gave ``SIGNOFF
+FAIL`` with 28 checks passed: placement, routing, drc, lvs, ir, frozen,
+power, clocks, goals, bench, gatesim, equiv and the rest passed; two
+failed:
+
+* slack: setup at slow -0.0006 ns on the same single endpoint (lane 2's
+  ``verifier_select[0]`` to ``verifier/tape_difference[6]``);
+* antenna: one net, lane 3's ``tape_buffer/_0000_``, on Metal4 at
+  ``g_word[9].word_gate/gate_cell/GATE``, ratio 283.6 against at most
+  200; the new stage and the routing repairs after the antenna stage run
+  no antenna repair.
+
+Its figures: power 99.08 mW, clock network 19.90 mW, mean ``clk``
+arrival 2.952 ns at slow and 1.247 ns at fast, hold +0.051 ns, port skew
+0.355 ns, 95,248 placed cells, 57.71% utilization. The run wrote 12
+rows to ``runs/signoff.csv`` of its working folder; they were not taken
+into the project's record, since the database is not signed off. The
+run's ``--release`` counterpart, the own checks, views, Liberty
+comparison, clock power breakdown and extra DRC run were not run on it.
+
 5  Run C4
 ---------
 
@@ -203,14 +228,14 @@ the placement check. C4 does not count as the clean-checkout run.
 6  Not done
 -----------
 
-* Release 1.2 has no signed-off database. L5's final database with the
-  legalization stage had not been signed off when this record was
-  written; its sign-off, release run, own checks (``make
-  check-routed-lp``), views, Liberty port arc comparison, clock power
-  breakdown and the extra DRC run on its GDS remain.
-* The setup miss of 0.002 ns at slow on one path of lane 2, read at
-  +0.055 ns by the timing repair's session, is open unless the legalized
-  database's sign-off clears it.
+* Release 1.2 has no signed-off database: L5 fails on setup (-0.0006
+  ns, one endpoint) and one antenna ratio (283.6). Its release run, own
+  checks (``make check-routed-lp``), views, Liberty port arc comparison,
+  clock power breakdown and the extra DRC run on its GDS remain.
+* The timing repair's session read the failing path at +0.055 ns: its
+  extraction is about 0.06 ns optimistic on it, and sizing and pin swaps
+  alone could not reach its margin of 0.08 ns.
+* No antenna repair runs after the stages that route nets again.
 * The timing repair (``flow/lp/eco_timing.tcl``) still inherits the
   locked cells from 1.0's electrical repair when that changed nothing;
   the new stage repairs the result, not the cause.

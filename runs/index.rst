@@ -52,9 +52,9 @@ L4     3d8b56d     GDS, sign-off       -0.149     n/a     +0.057          0     
                    timing pass)
 C3     af98f7f     stopped (1.2        n/a        n/a     n/a             0 (1.2)     n/a    n/a          `18-release-1.2.rst`
                    routing repair)
-L5     8d866ae     GDS; partial        -0.002     -0.002  n/a             0           n/a    n/a          `18-release-1.2.rst`
-                   sign-off failed
-                   (placement)
+L5     833dc5c     GDS, sign-off       -0.001     -0.001  +0.051          0           0      1,555,820    `18-release-1.2.rst`
+                   failed (setup,
+                   antenna)
 C4     8d866ae     stopped (1.0        n/a        n/a     n/a             n/a         n/a    n/a          `18-release-1.2.rst`
                    sign-off, 1.2
                    clock repair)
@@ -74,8 +74,8 @@ TNS is the sum over its 31 failing endpoints. Its hold and DRC figures were not 
 since its sign-off was stopped once the ECO was changed.
 
 L4's TNS was not kept: sign-off's report lists only the five worst paths.
-L5's figures come from a partial sign-off before its legalization stage;
-its first stages are C3's, built from an empty ``build/``.
+L5's figures come from its sign-off after the legalization stage; its
+stages up to the antenna repair are C3's, built from an empty ``build/``.
 
 C1 is ``make signoff`` of a clean checkout with an empty ``build/``; its
 timing, DRC and area are 1.0's sign-off, and its overflow that of 1.2's
