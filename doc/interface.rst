@@ -10,7 +10,8 @@ The block ``sldc`` is the read path of the tape drive controller between the
 read formatter and the buffer manager. Compressed data sets arrive on the north
 edge as a 64-bit valid/ready stream, interleaved in lane-tagged bursts. Each of
 the LANES = 4 lanes decodes its own data sets, verifies them by re-encoding and
-delivers up to one byte per ``clk`` cycle. Decoded bytes leave on the south
+delivers one byte per ``clk`` cycle, and two in a cycle that retires a pair of
+literals. Decoded bytes leave on the south
 edge as a 64-bit valid/ready stream tagged by lane, and a result for every
 record, file mark and data set goes to the record manager at the west end. A
 register ring on its own clock holds the lane enables, the retry policy, the
@@ -101,6 +102,14 @@ scan_out      out   16     both      50 %    scan chain outputs
 The scan budgets are half the period of the clock in use (20 ns in shift mode).
 ``test_mode`` is held constant in each mode.
 
+The ring timing of sections 6.1 and 6.4 holds while the ``ring_clk`` period is
+at least four ``clk`` periods plus 10 ns. That is 40 ns at the nominal ``clk``
+period, so ``ring_clk`` may not run faster than 25 MHz with ``clk`` at
+133.3 MHz. The figure comes from the load of a capture at edge C + 3
+(section 6.1), which must fit the request, four ``clk`` periods and the
+acknowledge into one ``ring_clk`` period, with 4.5 ns for each of the two wires
+and 1 ns for clock skew.
+
 2.4  East end
 ~~~~~~~~~~~~~
 
@@ -133,9 +142,11 @@ The formatter may start a burst of 1 to 4 beats for lane i only in a cycle in
 which ``in_room[i]`` is 1. ``in_room[i]`` is 1 in cycle t when lane i can take
 4 more beats beyond every beat accepted before cycle t, so a burst that starts
 in cycle t always fits. Every beat of a burst carries the same ``in_lane``, and
-``in_valid`` may drop between its beats. A burst to another lane may follow in
-the next cycle. The next burst to the same lane starts after the last beat of
-the previous one, again in a cycle with ``in_room[i]`` = 1.
+``in_valid`` may drop between its beats. Beats of bursts to different lanes may
+interleave, because the room of each lane is counted separately. A burst to
+another lane may follow in the next cycle. The next burst to the same lane
+starts after the last beat of the previous one, again in a cycle with
+``in_room[i]`` = 1.
 
 ``in_room`` is 0 whenever ``in_ready`` is 0. It reflects the lane's buffer
 whether the lane is enabled or not, and it is conservative, because freed words
@@ -179,8 +190,8 @@ follows:
 
 - ``in_dset`` = 1 with no data set open opens a data set.
 - ``in_dset`` = 1 with a data set open first closes the old one. If the old
-  data set has not yet had its closing result (section 5.2), the lane reports
-  an abort for it. The new data set then opens.
+  data set's words hold no End Marker or abort, the lane reports an abort for
+  it (section 5.2). The new data set then opens.
 - ``in_dset`` = 0 with a data set open belongs to it, and ``in_last`` = 1
   closes it.
 - ``in_dset`` = 0 with no data set open is discarded and counted. A discarded
@@ -255,10 +266,12 @@ abort, File Mark or End Marker with no record open   3, 1 or 2     none
 ===================================================  ============  =====================
 
 A token that ends a record and directly follows its last byte retires with
-that byte, so the beat carrying the byte has ``out_last``. An empty last beat is
-therefore sent for a record without bytes, and for a record whose bytes filled
-whole beats when the token that ends it does not directly follow its last byte
-(an End of Record behind a Flush, or the abort for a dropped beat).
+that byte, so the beat carrying the byte has ``out_last``. A copy that names an
+unwritten byte is the exception, because it does not retire with the byte
+before it. An empty last beat is therefore sent for a record without bytes, and
+for a record whose bytes filled whole beats when the token that ends it does
+not retire with its last byte (an End of Record behind a Flush, or a copy that
+names an unwritten byte).
 
 --------------
 5  Status port
@@ -302,7 +315,7 @@ causes:
 - a first token of the data set other than Reset 1 or Reset 2,
 - a copy naming a history byte not written since the last Reset,
 - ``in_last`` before the End Marker,
-- an ``in_dset`` beat while the data set has no closing result,
+- an ``in_dset`` beat while the data set's words hold no End Marker or abort,
 - a File Mark or End Marker with a record open,
 - a discarded run that ends with ``in_last`` (section 3.3).
 
@@ -382,11 +395,14 @@ ring_update   enable, retry_policy and mbist_run of every lane load from the
 
 The controls obey these rules:
 
-- When more than one control is 1 at an edge, only one acts, in the order
+- When more than one control is 1 at an edge, at most one acts, in the order
   capture, update, shift.
 - A capture accepted at edge C loads the shift register at edge C + 3, or at
   C + 1 while the core is in reset. Shifts and captures up to and including
-  that edge are ignored, so the host shifts from edge C + 4 on.
+  that edge are ignored, so the host shifts from edge C + 4 on. The window of a
+  capture runs from edge C to the edge that loads the shift register.
+- A capture that is ignored inside a window still blocks an update and a shift
+  at the same edge, and none of the three acts.
 - After ``ring_rst_n`` rises, controls at the first and second ``ring_clk``
   edges are ignored, and the third edge is the first at which a control acts.
 - A control acts at every edge at which it is 1 and accepted, so a control held
@@ -487,9 +503,10 @@ mbist_run set, including the reload after a core reset, and takes 5,126 ``clk``
 cycles. mbist_done is 1 when the test has finished and mbist_fail is 1 when any
 read returned a wrong word. Both flags hold until mbist_run is cleared, which
 clears them. Setting enable stops an unfinished test and leaves mbist_done at
-0. The test leaves the history contents undefined, which does no harm because
-every data set starts with an empty history. The host polls mbist_done by
-capture.
+0. A stopped test starts again from the beginning when enable returns to 0
+with mbist_run still 1. The test leaves the history contents undefined, which
+does no harm because every data set starts with an empty history. The host
+polls mbist_done by capture.
 
 -----------
 7  Resets
@@ -577,8 +594,14 @@ update while an earlier send is in flight   the core ends with the values of the
 update while the core is in reset           the ring configuration changes, and the core loads it with its reload
 update during a capture                     loads the configuration from the shift register as it stands at that
                                             edge
+update at the load edge of a capture        the update takes the shift register as it stood before the load, and
+                                            the load takes the configuration as it stood before the update
 capture, update and shift at one edge       only the capture acts
+capture in a window with update or shift    none of them acts, because the ignored capture still blocks the update
+                                            and the shift
 update and shift at one edge                only the update acts
+update at the third edge after ring reset   the ring configuration takes the update, and the single send at that
+                                            edge carries its values in place of the defaults
 counter capture during a count              the event goes into exactly one snapshot, the next one if it falls in
                                             the snapshot's cycle
 capture while the core is in reset          loads at the next edge, and counters and memory test flags read 0
@@ -587,6 +610,6 @@ ring reset during a capture                 the capture is abandoned and a snaps
 beat to a lane without room                 dropped and counted, and the lane discards the rest of the data set,
                                             which ends with an abort
 beat for a disabled lane                    dropped and counted, no result
-``in_dset`` to a lane with a data set open  abort for the old data set unless it has its closing result, then the
-                                            new data set opens
+``in_dset`` to a lane with a data set open  abort for the old data set if its words hold no End Marker or abort,
+                                            then the new data set opens
 ==========================================  ======================================================================

@@ -11,14 +11,14 @@ controller, built in IHP SG13G2 at 133.3 MHz. Compressed data sets come from
 the read formatter on a 64-bit valid/ready stream, interleaved in lane-tagged
 bursts. A distributor steers each burst to one of LANES = 4 identical lanes.
 Each lane parses the token stream, replays copies from its own 1,024-byte
-history and delivers one byte per cycle, or two when both are literals. A
-verifier in the same lane
-keeps a second, independent history, re-encodes the decoded bytes on the
-decoder's parse, compares the result bit for bit with the tape stream and
-checks the record CRC-32. An output arbiter packs the bytes into a 64-bit
-stream for the buffer manager, a status port reports every record's result to
-the record manager, and a register ring on its own 25 MHz clock holds the lane
-enables, the retry policy, the memory test control and the error counters.
+history and delivers one byte per cycle, and two in a cycle that retires a pair
+of literals. A verifier in the same lane keeps a second, independent history,
+re-encodes the decoded bytes on the decoder's parse, compares the result bit
+for bit with the tape stream and checks the record CRC-32. An output arbiter
+packs the bytes into a 64-bit stream for the buffer manager, a status port
+reports every record's result to the record manager, and a register ring on its
+own 25 MHz clock holds the lane enables, the retry policy, the memory test
+control and the error counters.
 
 The block is one flat level, top module ``sldc``. The ports, their timing and
 every rule seen at them are given in the Multangular-SLDC Interface. The main
@@ -82,7 +82,8 @@ and the code. The control codes are listed below.
 ====  ==============  ===================================================
 Code  Symbol          Action
 ====  ==============  ===================================================
-0     Flush           zero pad to the next 32-bit boundary of the data set
+0     Flush           zero pad of 0 to 31 bits to the next 32-bit boundary
+                      of the data set, none when the Flush ends on one
 1     Scheme 1        select scheme 1
 2     Scheme 2        select scheme 2
 3     File Mark       file mark result
@@ -166,21 +167,23 @@ cycles at 9 bits per byte, so a burst of 4 beats lasts at least 28 cycles.
 4.2  Parser loop
 ~~~~~~~~~~~~~~~~
 
-The parser keeps a 64-bit window aligned to the next token. The length decode
-of the top 24 bits, the shift by the decoded length and the refill from the
-tape buffer back to the bit pointer all fit in one cycle. It retires two tokens
-in one cycle when both fit in the 24 bits and each is a literal or a control
-symbol (two literals of 18 bits at most, or a literal and a control symbol of
-22 bits in either order). A copy or a Flush goes alone. The second decoder only
-looks for a literal or a control symbol at the offsets where a first token of
-that kind ends (8, 9 or 13 bits), so the loop is about 12 logic levels, or
-4.5 ns at slow against the 7.275 ns left after uncertainty.
+The parser keeps a 96-bit window aligned to the next token. The length decode
+of the top 24 bits and the shift by the decoded length back to the bit pointer
+fit in one cycle. The refill from the tape buffer takes a cycle of its own, in
+which the parser merges a 64-bit word into the window and parses no token. It
+retires two tokens in one cycle when both fit in the 24 bits and each is a
+literal or a control symbol (two literals of 18 bits at most, or a literal and
+a control symbol of 22 bits in either order). A copy or a Flush goes alone. The
+second decoder only looks for a literal or a control symbol at the offsets
+where a first token of that kind ends (8, 9 or 13 bits), so the loop is about
+12 logic levels, or 4.5 ns at slow against the 7.275 ns left after uncertainty.
 
-Literal runs therefore fill the token queue at up to two tokens a cycle while
-the copy engine takes one. An End Marker loads the next word in its own cycle
-when that word opens a data set, so the queue does not run dry at the boundary.
-The parser also turns the format errors it finds into abort tokens
-(Multangular-SLDC Interface, section 5.2).
+A run of literals therefore gives about 1.56 bytes per cycle in scheme 1, where
+the 7.1 literals of a word take 4.56 cycles with the refill, and 1.6 bytes per
+cycle in scheme 2 (8 literals in 5 cycles). An End Marker loads the next word
+in its own cycle when that word opens a data set, so the queue does not run dry
+at the boundary. The parser also turns the format errors it finds into abort
+tokens (Multangular-SLDC Interface, section 5.2).
 
 4.3  Token queue and copy engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,8 +198,9 @@ byte per cycle. Byte-less tokens retire with a byte by these rules:
 - A token's last byte retires only when the token behind it is queued.
 - Up to two byte-less tokens directly behind a token's last byte (riders)
   retire with it. The first may be any control symbol or abort, except a data
-  set's first token or an orphan's abort. The second rides only behind End of
-  Record and is never a Flush or End of Record. A Flush rides only alone.
+  set's first token or the abort of a discarded run. The second rides only
+  behind End of Record and is never a Flush or End of Record. A Flush rides
+  only alone.
 - A Reset or Scheme token directly in front of a literal (a lead) retires with
   it when the token behind the literal is queued, and one rider at most then
   follows. Copies take no lead, since a control symbol and a copy's first byte
@@ -522,7 +526,7 @@ Unit            Module                  Function                                
 ==============  ======================  ========================================  ===========  ===========
 Distributor     ``sldc_distributor``    input register, broadcast, ``in_room``    700 / 280    618
 Tape buffer     ``sldc_tape_buffer``    12 words of 64 bits, two read ports       2,300 / 780  2,774
-Parser          ``sldc_parser``         64-bit window, two tokens per cycle       1,700 / 180  2,835
+Parser          ``sldc_parser``         96-bit window, two tokens per cycle       1,700 / 180  2,835
 Token queue     ``sldc_token_queue``    6 tokens, two in per cycle, three heads   550 / 270    1,692
 Copy engine     ``sldc_copy_engine``    byte or literal pair, riders and leads    900 / 150    1,305
 History RAM     ``sldc_history_ram``    macro, DOUT flops, forwarding, BIST       350 / 110    896
