@@ -38,6 +38,37 @@ GDS              := $(RESULTS)/6_final.gds
 .PHONY: FORCE
 
 # ------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------
+
+# The flow builds release 1.3, which is release 1.0's frozen RTL and
+# testbench with the patches of eco/ applied, in this order, to a copy in
+# $(SRC). Release 1.2's flow reads release 1.1's copy in $(ECO1_SRC).
+SRC     := $(BUILD)/src
+PATCHES := eco/clock_stop_rtl.patch eco/count_ok_rtl.patch eco/count_ok_tb.patch \
+           eco/ring_crossing_rtl.patch eco/ring_crossing_tb.patch
+RTL     := $(SRC)/rtl/sldc_pkg.sv \
+           $(patsubst rtl/%,$(SRC)/rtl/%,$(filter-out rtl/sldc_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# $(1) folder, $(2) patches. The copy is made afresh each time and only
+# files whose content moved are replaced, so that their dates stay
+# otherwise.
+define copy_sources
+	rm -rf $(1).new && mkdir -p $(1).new $(1)
+	cp -r rtl tb $(1).new/
+	for patch in $(2); do \
+	  patch -p1 --no-backup-if-mismatch --quiet -d $(1).new < $$patch; \
+	done
+	rsync -rc --delete $(1).new/ $(1)/
+	rm -rf $(1).new
+endef
+
+.PHONY: sources
+
+sources:
+	$(call copy_sources,$(SRC),$(PATCHES))
+
+# ------------------------------------------------------------
 # Stage keys
 # ------------------------------------------------------------
 
@@ -55,8 +86,6 @@ settings = awk -v stage='$(1)' '\
 
 TOOLS := $(shell { yosys -V; openroad -version; } 2>/dev/null)
 
-RTL := $(sort $(wildcard rtl/*.sv)) $(VERILOG_FILES)
-
 # $(1) stage, $(2) section of config.mk, $(3) files read, $(4) stages before
 define stage_key
 $(STAMPS)/$(1).key: FORCE $(4)
@@ -65,7 +94,7 @@ $(STAMPS)/$(1).key: FORCE $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call stage_key,synth,Synthesis,$(RTL) constraints/sldc_func.sdc))
+$(eval $(call stage_key,synth,Synthesis,$(RTL) constraints/sldc_func.sdc,sources))
 $(eval $(call stage_key,floorplan,Floorplan,\
   $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc \
   flow/floorplan.tcl flow/tracks.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl,\
@@ -167,14 +196,10 @@ cells: $(RESULTS)/1_synth.odb
 # Checks
 # ------------------------------------------------------------
 
-.PHONY: bench bench-eco1 lock-lp early check-floorplan check-place check-scan check-fault check-scan-fault ci clean-flow
+.PHONY: bench lock-lp early check-floorplan check-place check-scan check-fault check-scan-fault ci clean-flow
 
-bench:
-	signoff run signoff/sldc.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
-
-# The ECO's patched RTL and bench, from the patches in eco/.
-bench-eco1: eco1-sources
-	signoff run signoff/sldc_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench-eco1
+bench: sources
+	signoff run signoff/sldc_eco2.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
 
 # Release 1.2 runs 1.1's bench, so CI checks only its level's lock and
 # design. Where the locked copy is missing, as in CI, the lock check has
@@ -183,7 +208,7 @@ lock-lp: eco1-sources
 	signoff run signoff/sldc_lp.toml --only lock,design --out $(BUILD)/signoff/ci-lock-lp
 
 early: $(GLOBAL_PLACED)
-	signoff run signoff/sldc.toml --early $(GLOBAL_PLACED) --out $(BUILD)/signoff/ci-early
+	signoff run signoff/sldc_eco2.toml --early $(GLOBAL_PLACED) --out $(BUILD)/signoff/ci-early
 
 # $(1) placed database
 check_floorplan = \
@@ -211,7 +236,6 @@ picture: $(PLACED)
 ci:
 	status=0; \
 	$(MAKE) bench || status=1; \
-	$(MAKE) bench-eco1 || status=1; \
 	$(MAKE) lock-lp || status=1; \
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) check-mbist-faults || status=1; \
@@ -227,8 +251,8 @@ check-scan-fault: $(GLOBAL_PLACED)
 
 .PHONY: check-reset
 
-check-reset:
-	bash scripts/check_reset_x.sh
+check-reset: sources
+	bash scripts/check_reset_x.sh $(SRC)/rtl
 
 clean-flow:
 	rm -rf $(WORK) $(STAMPS)
@@ -286,15 +310,15 @@ check-mbist-faults-fault: $(MBIST_BIN)
 .PHONY: check-routed check-rules check-utilization check-rail-taps check-clocks \
         check-current check-scan-final check-reset-final check-routed-fault
 
-SIGNOFF_DIR := $(BUILD)/signoff/sldc
+SIGNOFF_DIR := $(BUILD)/signoff/sldc_eco2
 OPENROAD    := openroad -no_init -no_splash -threads 4 -exit
 
-# The checks read release 1.0's database unless these name another.
+# The checks read release 1.3's database unless these name another.
 CHECK_ODB     ?= $(FINAL)
 CHECK_GDS     ?= $(GDS)
 CHECK_SDC     ?= $(RESULTS)/6_final.sdc
 CHECK_SIGNOFF ?= $(SIGNOFF_DIR)
-CHECK_RTL     ?= rtl
+CHECK_RTL     ?= $(SRC)/rtl
 CHECK_OUT     ?= $(BUILD)
 CHECK_CHAINS  ?= $(BUILD)/scan/chains.txt
 
@@ -332,6 +356,7 @@ check-routed-fault: $(GDS)
 	ODB=$(FINAL) $(OPENROAD) tests/utilization_fault.tcl
 	bash tests/clock_lead_fault.sh $(CLOCKED)
 	bash tests/current_density_fault.sh $(FINAL) $(SIGNOFF_DIR)/ir
+	bash tests/round_trip_fault.sh $(FINAL) $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 
 # ------------------------------------------------------------
 # Hand-off views
@@ -351,18 +376,13 @@ VIEW_INPUTS = ODB=$(VIEW_ODB) GDS=$(VIEW_GDS) SPEF_SLOW=$(VIEW_SPEF_SLOW) SPEF_F
 
 .PHONY: views check-views view-set check-view-set check-views-fault
 
-# make views writes the views of the three releases, 1.0 to build/views,
-# 1.1 to build/views-1.1 and 1.2 to build/views-1.2, and check-views
+# make views writes release 1.3's views to build/views, and check-views
 # reads them back.
 views:
 	$(MAKE) view-set
-	$(MAKE) view-set $(ECO1_VIEWS)
-	$(MAKE) view-set $(LP_VIEWS)
 
 check-views:
 	$(MAKE) check-view-set
-	$(MAKE) check-view-set $(ECO1_VIEWS)
-	$(MAKE) check-view-set $(LP_VIEWS)
 
 # Every view is written and read back in sessions of one thread, at most
 # four at once, with their logs in $(VIEWS)/logs.
@@ -386,21 +406,12 @@ check-views-fault:
 
 .PHONY: signoff
 
-# The three releases from this checkout to GDS, the sign-off command on
-# each level, then the project's own checks and the views of each
-# database. Release 1.2 reads only 1.1's netlist, so it is built beside
-# 1.0 and 1.1, with its log in $(LP)/flow.log: it places and builds its
-# tree at four threads and routes at eight.
-# Every step runs even when one before it fails, so that one run reports
-# all of them. RECORD=--record renews runs/signoff.csv after a change
-# that moves the figures, and LP_RECORD=--record the rows of release 1.2
-# alone.
+# Release 1.3 from this checkout to GDS, the sign-off command, then the
+# project's own checks and the views. Every step runs even when one
+# before it fails, so that one run reports all of them. RECORD=--record
+# renews runs/signoff.csv after a change that moves the figures. Release
+# 1.2 is built and signed off by make signoff-lp.
 LP_RECORD        ?= $(RECORD)
-ECO1_SIGNOFF_DIR := $(BUILD)/signoff/sldc_eco1
-ECO1_CHECKS       = CHECK_ODB=$(ECO1_FINAL) CHECK_GDS=$(ECO1_GDS) CHECK_SDC=$(ECO1_RESULTS)/6_final.sdc \
-                    CHECK_SIGNOFF=$(ECO1_SIGNOFF_DIR) CHECK_RTL=$(ECO1_SRC)/rtl CHECK_OUT=$(ECO1)
-ECO1_VIEWS        = VIEWS=$(BUILD)/views-1.1 VIEW_ODB=$(ECO1_FINAL) VIEW_GDS=$(ECO1_GDS) \
-                    VIEW_SPEF_DIR=$(ECO1_SIGNOFF_DIR)/parasitics
 LP_SIGNOFF_DIR   := $(BUILD)/signoff/sldc_lp
 LP_CHECKS         = CHECK_ODB=$(LP_FINAL) CHECK_GDS=$(LP_GDS) CHECK_SDC=$(LP_RESULTS)/6_final.sdc \
                     CHECK_SIGNOFF=$(LP_SIGNOFF_DIR) CHECK_RTL=$(ECO1_SRC)/rtl CHECK_OUT=$(LP) \
@@ -408,35 +419,14 @@ LP_CHECKS         = CHECK_ODB=$(LP_FINAL) CHECK_GDS=$(LP_GDS) CHECK_SDC=$(LP_RES
 LP_VIEWS          = VIEWS=$(BUILD)/views-1.2 VIEW_ODB=$(LP_FINAL) VIEW_GDS=$(LP_GDS) \
                     VIEW_SPEF_DIR=$(LP_SIGNOFF_DIR)/parasitics VIEW_CHAINS=$(BUILD)/scan-lp/chains.txt
 
-.PHONY: signoff signoff-eco1 signoff-lp check-routed-eco1 check-routed-lp views-eco1 check-views-eco1 \
-        views-lp check-views-lp
+.PHONY: signoff-lp check-routed-lp views-lp check-views-lp
 
 signoff:
 	status=0; \
-	mkdir -p $(LP); \
-	$(MAKE) lp-synth || status=1; \
-	$(MAKE) lp > $(LP)/flow.log 2>&1 & lp_build=$$!; \
 	$(MAKE) final || status=1; \
-	signoff run signoff/sldc.toml $(RECORD) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) -k check-routed || status=1; \
-	$(MAKE) eco1 check-eco1-except || status=1; \
-	signoff run signoff/sldc_eco1.toml $(RECORD) --out $(ECO1_SIGNOFF_DIR) || status=1; \
-	$(MAKE) -k check-routed-eco1 || status=1; \
-	wait $$lp_build || { status=1; tail -n 40 $(LP)/flow.log; }; \
-	signoff run signoff/sldc_lp.toml $(LP_RECORD) --out $(LP_SIGNOFF_DIR) || status=1; \
-	$(MAKE) -k check-routed-lp views check-views || status=1; \
+	signoff run signoff/sldc_eco2.toml $(RECORD) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k check-routed views check-views || status=1; \
 	exit $$status
-
-signoff-eco1:
-	status=0; \
-	$(MAKE) eco1 check-eco1-except || status=1; \
-	signoff run signoff/sldc_eco1.toml $(RECORD) --out $(ECO1_SIGNOFF_DIR) || status=1; \
-	$(MAKE) -k check-routed-eco1 views-eco1 check-views-eco1 || status=1; \
-	exit $$status
-
-check-routed-eco1:
-	@mkdir -p $(ECO1)
-	$(MAKE) -k check-routed $(ECO1_CHECKS)
 
 signoff-lp:
 	status=0; \
@@ -455,12 +445,6 @@ views-lp:
 check-views-lp:
 	$(MAKE) check-view-set $(LP_VIEWS)
 
-views-eco1:
-	$(MAKE) view-set $(ECO1_VIEWS)
-
-check-views-eco1:
-	$(MAKE) check-view-set $(ECO1_VIEWS)
-
 # ------------------------------------------------------------
 # Reference model
 # ------------------------------------------------------------
@@ -472,35 +456,26 @@ model:
 	python3 model/check_model.py
 
 # ------------------------------------------------------------
-# Functional ECO 1 (release 1.1)
+# Release 1.1 sources
 # ------------------------------------------------------------
 
-# Release 1.0's RTL and flow stay as they are. The ECO's RTL and bench
-# are patched copies in $(ECO1)/src, resynthesized with 1.0's synthesis
-# settings as the flow variant eco1, and the change is taken into 1.0's
-# routed database by the scripts in eco/.
+# Release 1.2's flow starts from release 1.1's RTL, the patches of
+# functional ECO 1 on release 1.0's, synthesized with 1.0's settings as
+# the flow variant eco1.
 
 .PHONY: eco1-sources eco1-synth
 
 ECO1          := $(BUILD)/eco1
 ECO1_SRC      := $(ECO1)/src
-ECO1_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES  := eco/clock_stop_rtl.patch eco/count_ok_rtl.patch eco/count_ok_tb.patch
 ECO1_RESULTS  := $(WORK)/results/ihp-sg13g2/sldc/eco1
 ECO1_REPORTS  := $(WORK)/reports/ihp-sg13g2/sldc/eco1
 ECO1_LOGS     := $(WORK)/logs/ihp-sg13g2/sldc/eco1
 ECO1_RTL      := $(ECO1_SRC)/rtl/sldc_pkg.sv \
                  $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(filter-out rtl/sldc_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-# The copy is made afresh each time and only files whose content moved
-# are replaced, so that their dates stay otherwise.
 eco1-sources:
-	rm -rf $(ECO1)/src.new && mkdir -p $(ECO1)/src.new $(ECO1_SRC)
-	cp -r rtl tb $(ECO1)/src.new/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch --quiet -d $(ECO1)/src.new < $$patch; \
-	done
-	rsync -rc --delete $(ECO1)/src.new/ $(ECO1_SRC)/
-	rm -rf $(ECO1)/src.new
+	$(call copy_sources,$(ECO1_SRC),$(ECO1_PATCHES))
 
 $(eval $(call stage_key,eco1_synth,Synthesis,$(ECO1_RTL) constraints/sldc_func.sdc,eco1-sources))
 
@@ -509,70 +484,10 @@ $(ECO1_RESULTS)/1_synth.odb: $(STAMPS)/eco1_synth.key
 	$(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO1_RTL))" \
 	  do-yosys-canonicalize do-yosys do-1_synth
 
-.PHONY: eco1-cones eco1-route eco1-final eco1
-
-ECO1_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO1_PATCH   := $(ECO1)/patch.tcl
-ECO1_EDITED  := $(ECO1_RESULTS)/5_4_eco.odb
-ECO1_ROUTED  := $(ECO1_RESULTS)/5_route.odb
-ECO1_FINAL   := $(ECO1_RESULTS)/6_final.odb
-ECO1_GDS     := $(ECO1_RESULTS)/6_final.gds
-
-$(eval $(call stage_key,eco1_cones,ECO,\
-  $(RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v $(FINAL) eco/cones.py eco/instances.tcl,\
-  $(ECO1_RESULTS)/1_synth.odb $(GDS)))
-$(eval $(call stage_key,eco1_edit,ECO,\
-  $(FINAL) $(RESULTS)/6_final.sdc $(ECO1_PATCH) eco/eco1.tcl flow/padding.tcl flow/supplies.tcl,\
-  $(ECO1_PATCH)))
-$(eval $(call stage_key,eco1_clock_repair,ECO,\
-  $(ECO1_EDITED) flow/clock_repair.tcl flow/tree_nets.tcl,\
-  $(ECO1_EDITED)))
-$(eval $(call stage_key,eco1_final,ECO,$(ECO1_ROUTED),$(ECO1_ROUTED)))
-
-# The changed registers' cones are read from both netlists and proved
-# with Yosys, and the patch names 1.0's nets by the pins that stand in
-# the routed database.
-eco1-cones: $(ECO1_PATCH)
-$(ECO1_PATCH): $(STAMPS)/eco1_cones.key
-	@mkdir -p $(ECO1)/cones
-	ODB=$(FINAL) OUT=$(ECO1)/instances.txt openroad -no_init -no_splash -exit eco/instances.tcl
-	python3 eco/cones.py --old $(RESULTS)/1_2_yosys.v --new $(ECO1_RESULTS)/1_2_yosys.v \
-	  --standing $(ECO1)/instances.txt --liberty $(ECO1_LIBERTY) --work $(ECO1)/cones \
-	  --patch $@ --report $(ECO1)/cones.txt
-
-# The edit runs on 1.0's final database; the tree nets that its routing
-# moved off Metal4 and Metal5 are then routed again by 1.0's own stage.
-eco1-route: $(ECO1_ROUTED)
-$(ECO1_EDITED): $(STAMPS)/eco1_edit.key
-	@mkdir -p $(ECO1_LOGS) $(ECO1_REPORTS)
-	START_DB=$(FINAL) START_SDC=$(RESULTS)/6_final.sdc PATCH=$(ECO1_PATCH) ECO_RECORD=$(ECO1)/changes.txt \
-	  FLOW_DIR=flow RESULTS_DIR=$(ECO1_RESULTS) REPORTS_DIR=$(ECO1_REPORTS) \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  openroad -no_init -no_splash -threads 8 -exit eco/eco1.tcl 2>&1 | tee $(ECO1_LOGS)/5_4_eco1.log
-
-$(ECO1_ROUTED): $(STAMPS)/eco1_clock_repair.key
-	FLOW_DIR=flow RESULTS_DIR=$(ECO1_RESULTS) REPORTS_DIR=$(ECO1_REPORTS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  openroad -no_init -no_splash -threads 8 -exit flow/clock_repair.tcl 2>&1 | tee $(ECO1_LOGS)/5_5_clock_repair.log
-
-# 1.0's final steps, as the flow variant eco1.
-eco1-final: $(ECO1_GDS)
-$(ECO1_GDS): $(STAMPS)/eco1_final.key
-	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_1_grt.sdc
-	$(ORFS) FLOW_VARIANT=eco1 do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-
-eco1: $(ECO1_GDS)
-
-# The frozen-placement exceptions of the sign-off configuration are the
-# cells that the ECO removed; check-eco1-except holds the committed list
-# to the record of the last ECO run, and eco1-except renews it.
-.PHONY: eco1-except check-eco1-except
-
-eco1-except: $(ECO1_EDITED)
-	python3 eco/frozen_except.py --changes $(ECO1)/changes.txt --out signoff/sldc_eco1_except.toml
-
-check-eco1-except: $(ECO1_EDITED)
-	python3 eco/frozen_except.py --changes $(ECO1)/changes.txt --out $(ECO1)/except.toml
-	diff signoff/sldc_eco1_except.toml $(ECO1)/except.toml
+# Release 1.1's layout was release 1.0's final database changed by
+# eco/instances.tcl, eco/cones.py, eco/eco1.tcl and flow/clock_repair.tcl.
+# Release 1.3 is laid out afresh, so those scripts and
+# eco/frozen_except.py run only at the commit tagged v1.1.
 
 # ------------------------------------------------------------
 # Extra DRC rules
@@ -581,10 +496,10 @@ check-eco1-except: $(ECO1_EDITED)
 # The kit's extra rules take about an hour on this die, so working and
 # release runs leave them out. They run once on each signed-off GDS, in a
 # drc-only run from a copy of the level whose shared settings turn them
-# on. DRC_LEVEL names the level (sldc, sldc_eco1 or sldc_lp).
+# on. DRC_LEVEL names the level (sldc_eco2 or sldc_lp).
 .PHONY: drc-extra
 
-DRC_LEVEL ?= sldc_eco1
+DRC_LEVEL ?= sldc_eco2
 DRC_EXTRA := $(BUILD)/drc-extra/$(DRC_LEVEL)
 
 drc-extra:

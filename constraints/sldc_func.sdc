@@ -102,7 +102,8 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Same input: the pin has no clock, so its hold check means nothing.
 set_false_path -hold -from [get_ports rst_n]
 
-# ring_rst_n is asynchronous to ring_clk, with the same bound on its wire.
+# ring_rst_n is asynchronous and released through a synchronizer on each
+# clock, with a bound of one ring_clk cycle on its wire.
 set_max_delay $ring_clk_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # Same input: the pin has no clock, so its hold check means nothing.
 set_false_path -hold -from [get_ports ring_rst_n]
@@ -122,3 +123,19 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same crossing: the clocks are asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Capture round trip. A capture loads at the third ring_clk edge only if
+# the request reaches the first clk stage, and the acknowledge that
+# toggles four clk edges later reaches the first ring_clk stage, within
+# one ring_clk period. That leaves 40 - 4 x 7.5 = 10 ns for the two wires,
+# of which each gets 4.5 ns and 1 ns is left for the skew of each clock
+# between the two flops that it clocks.
+set round_trip_budget [expr {$ring_clk_period - 4 * $clk_period}]
+set crossing_wire     [expr {($round_trip_budget - 1.0) / 2}]
+set request_flop      [get_pins ring/snapshot_request*/CLK]
+set request_stage     [get_pins ring_core/ring_sync/stage1?0?*/D]
+set ack_flop          [get_pins ring_core/snapshot_ack*/CLK]
+set ack_stage         [get_pins ring/core_sync/stage1?1?*/D]
+set_max_delay $crossing_wire -ignore_clock_latency -from $request_flop -to $request_stage
+# Same round trip, acknowledge wire.
+set_max_delay $crossing_wire -ignore_clock_latency -from $ack_flop -to $ack_stage

@@ -112,13 +112,26 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Clock crossings
 # ------------------------------------------------------------
 
-# The tester's two clocks are unrelated, so the crossings keep a bound of
-# one shift cycle on their data.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Same crossing: the clocks are asynchronous, so no hold relation exists.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The tester shifts both clocks at one period. Chain 8 hands its bits
+# between them through lockup latches, which hold each bit for half a
+# cycle, so the rising edges of the two clocks may lie up to 10 ns apart
+# either way. The hand-offs are timed with that offset as uncertainty.
+set shift_clock_offset 10.0
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ring_clk] -setup [expr {$shift_clock_offset + 0.225}]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ring_clk] -hold  [expr {$shift_clock_offset + 0.05}]
+set_clock_uncertainty -from [get_clocks ring_clk] -to [get_clocks clk] -setup [expr {$shift_clock_offset + 0.225}]
+set_clock_uncertainty -from [get_clocks ring_clk] -to [get_clocks clk] -hold  [expr {$shift_clock_offset + 0.05}]
 
-# Same bound on the crossings from clk to ring_clk.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# Same crossing: the clocks are asynchronous, so no hold relation exists.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# With scan_en at 1 every scan flop takes SCD and ignores D, so the
+# functional crossings into D pins carry nothing while shifting.
+foreach {launch capture} {clk ring_clk ring_clk clk} {
+  set data_pins {}
+  foreach pin [all_registers -clock $capture -data_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin lib_pin_name] eq "D" && [string match sg13g2_sdf* [get_property $cell ref_name]]} {
+      lappend data_pins $pin
+    }
+  }
+  # Same reason: a D pin is not read in shift mode.
+  set_false_path -from [get_clocks $launch] -to $data_pins
+}

@@ -526,7 +526,8 @@ assertion of ``rst_n``. After the release the core asks the ring for a reload,
 and ``in_ready`` and ``in_room`` rise together in the first cycle after the
 reloaded configuration is applied. With ``ring_rst_n`` high this is at most 5
 ``ring_clk`` periods plus 10 ``clk`` periods after ``rst_n`` rises (275 ns at
-the nominal clocks), and it measured 7 to 20 ``clk`` cycles in simulation.
+the nominal clocks), and it measured 17 to 22 ``clk`` cycles in the release
+1.3 testbench runs.
 While the ring is in reset the core waits for the ring's own send. A beat
 offered in the first cycle with ``in_ready`` = 1 is accepted, and ``out_valid``
 and ``stat_valid`` rise only with the first beat and result that follow from
@@ -555,7 +556,8 @@ The block has two modes, set by the test ports as below.
 Mode        scan_en  test_mode  Clocks
 ==========  =======  =========  ===========================================
 func        0        0          ``clk`` 133.3 MHz, ``ring_clk`` 25 MHz
-shift       1        1          both at 25 MHz from the tester
+shift       1        1          both at 25 MHz from the tester, rising
+                                edges within 10 ns of each other
 ==========  =======  =========  ===========================================
 
 Scan capture cycles are taken with ``test_mode`` = 1 and ``scan_en`` = 0 at

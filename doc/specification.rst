@@ -396,8 +396,11 @@ limits.
 Clock       func        shift     Domain
 ==========  ==========  ========  ========================================
 clk         7.5 ns      40 ns     every unit but the ring
-ring_clk    40 ns       40 ns     register ring, asynchronous to ``clk``
+ring_clk    40 ns       40 ns     register ring
 ==========  ==========  ========  ========================================
+
+In func mode the two clocks are asynchronous. In shift mode they share one
+period, and their rising edges may lie up to 10 ns apart (section 6.4).
 
 Uncertainty is 0.225 ns for setup and 0.05 ns for hold. Setup closes at slow
 (1.08 V, 125 C) with 5% OCV, and hold at slow and fast. The time left inside
@@ -421,7 +424,9 @@ flops (section 4.5).
 
 Only the ring crosses between the clocks, and every crossing is listed below.
 Synchronizers are instantiated only through ``sldc_sync`` and
-``sldc_reset_sync``.
+``sldc_reset_sync``. The two synchronizers that carry the ring's toggles to
+``clk`` are cleared by the ring reset, not the core reset, on ``clk`` edges
+(section 6.3).
 
 ====================  ===================  ================================================
 Signal                Direction            Method
@@ -432,8 +437,15 @@ reload request        clk to ring_clk      level through ``sldc_sync``
 counter snapshot      both ways            request toggle, acknowledge toggle, snapshot
                                            held until the next capture
 core out of reset     clk to ring_clk      level through ``sldc_sync``
-resets                pins to each domain  ``sldc_reset_sync``, bypassed by ``test_mode``
+resets                pins to each domain  ``sldc_reset_sync``, bypassed by ``test_mode``,
+                                           and ``ring_rst_n`` also to ``clk``
 ====================  ===================  ================================================
+
+A capture loads the shift register at the third ``ring_clk`` edge only if the
+request, four ``clk`` periods and the acknowledge fit in one ``ring_clk``
+period. The 10 ns left at the nominal clocks is shared by the two wires, each
+bounded to 4.5 ns, and 1 ns for the skew of each clock between the two flops
+that it clocks.
 
 6.3  Resets
 ~~~~~~~~~~~
@@ -455,6 +467,16 @@ The ring sends the defaults to the core in its first cycle out of reset. A busy
 lane adopts them at its next data-set boundary and an idle lane at once. The
 core and its counters carry on through a ring reset.
 
+The configuration toggle and the snapshot request toggle restart with the
+ring, and so do the core's copies of them (the synchronizers, the last values
+seen and the acknowledge). A ring reset clears the toggles at once.
+A third ``sldc_reset_sync`` releases ``ring_rst_n`` on ``clk``, and while it is
+low the core clears its copies on ``clk`` edges and takes neither a
+configuration nor a snapshot. Neither side therefore sees a change across a
+ring reset. A core reset leaves the copies alone, so a capture in flight is
+acknowledged on time, and the core clears only ``core_alive``, which lets the
+ring load a capture without the acknowledge.
+
 Each side starts a transfer when its own reset releases, so the two copies of
 the configuration agree after either reset alone, however many updates came
 before. The port timing of both cases is given in the Multangular-SLDC
@@ -464,8 +486,11 @@ Interface, section 7.
 ~~~~~~~~~~
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 25 MHz from the tester. With
-``test_mode`` at 1 the resets come straight from the pins.
+``test_mode`` are 1 and both clocks run at 25 MHz from the tester. Scan chain 8
+hands its bits between the clocks through lockup latches, each of which holds
+a bit for half a cycle, so the rising edges of the two shift clocks must lie
+within 10 ns of each other. The shift constraints time the hand-offs with that
+offset. With ``test_mode`` at 1 the resets come straight from the pins.
 
 6.5  Clock gating
 ~~~~~~~~~~~~~~~~~

@@ -15,8 +15,10 @@ export DESIGN_NAME   = sldc
 export PLATFORM      = ihp-sg13g2
 export NUM_CORES     = 8
 
-export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/sldc_pkg.sv \
-                        $(filter-out %/sldc_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+# release 1.0's RTL with the patches of eco/, copied by make sources
+SOURCE_DIR           := $(PROJECT_DIR)/build/src/rtl
+export VERILOG_FILES ?= $(SOURCE_DIR)/sldc_pkg.sv \
+                        $(filter-out %/sldc_pkg.sv,$(sort $(wildcard $(SOURCE_DIR)/*.sv)))
 export SDC_FILE      = $(PROJECT_DIR)/constraints/sldc_func.sdc
 
 # views at both corners, history macros included

@@ -158,6 +158,61 @@ if {$macros == 0} {
   lappend faults "no history macro clock pins found"
 }
 
+# ------------------------------------------------------------
+# Capture round trip
+# ------------------------------------------------------------
+
+# A capture loads at the third ring_clk edge only if the request wire,
+# four clk periods and the acknowledge wire fit in one ring_clk period.
+# Each wire counts from its launching clock pin to its first stage's
+# setup, and each clock adds its skew between the two flops it clocks.
+puts ""
+if {![info exists ::round_trip_budget] || ![info exists ::crossing_wire]} {
+  lappend faults "the constraints set no capture round trip"
+} else {
+  set wires {}
+  set skews {}
+  foreach {name launch capture} {
+    request     ring/snapshot_request*   ring_core/ring_sync/stage1?0?*
+    acknowledge ring_core/snapshot_ack*  ring/core_sync/stage1?1?*
+  } {
+    set launch_pin  [get_pins -quiet $launch/CLK]
+    set capture_pin [get_pins -quiet $capture/D]
+    if {[llength $launch_pin] != 1 || [llength $capture_pin] != 1} {
+      lappend faults "the $name flops are not found"
+      continue
+    }
+    set path [lindex [find_timing_paths -from $launch_pin -to $capture_pin -path_delay max] 0]
+    if {$path eq ""} {
+      lappend faults "no timed path for the $name wire"
+      continue
+    }
+    set wire [expr {$::crossing_wire - [get_property $path slack]}]
+    set capture_clock_pin [get_pins [get_full_name [get_cells -of_objects $capture_pin]]/CLK]
+    set launch_clock  [get_property $launch_pin arrival_max_rise]
+    set capture_clock [get_property $capture_clock_pin arrival_min_rise]
+    lappend wires $wire
+    lappend clock_pins($name) $launch_clock $capture_clock
+    puts [format "Capture %-12s wire %.3f ns of %.3f, launch clock %.3f, capture clock %.3f ns" \
+            $name $wire $::crossing_wire $launch_clock $capture_clock]
+  }
+  if {[llength $wires] == 2} {
+    # ring_clk launches the request and captures the acknowledge, and
+    # clk the reverse
+    lassign $clock_pins(request) request_launch request_capture
+    lassign $clock_pins(acknowledge) ack_launch ack_capture
+    set ring_skew [expr {$request_launch - $ack_capture}]
+    set core_skew [expr {$ack_launch - $request_capture}]
+    set used [expr {[tcl::mathop::+ {*}$wires] + $ring_skew + $core_skew}]
+    set margin [expr {$::round_trip_budget - $used}]
+    puts [format "Capture round trip: wires %.3f ns, ring_clk skew %+.3f, clk skew %+.3f, %.3f of %.3f ns, margin %.3f ns" \
+            [tcl::mathop::+ {*}$wires] $ring_skew $core_skew $used $::round_trip_budget $margin]
+    if {$margin < 0} {
+      lappend faults [format "the capture round trip overruns its %.3f ns by %.3f ns" $::round_trip_budget [expr {-$margin}]]
+    }
+  }
+}
+
 puts ""
 foreach fault $faults {
   puts "FAULT: $fault"

@@ -3,7 +3,7 @@
 # Sign-off configuration of the sldc block
 # ============================================================
 
-include = ["signoff/sldc.limits.toml", "signoff/sldc_block.toml"]
+include = ["signoff/sldc.limits.toml", "signoff/sldc_block.toml", "signoff/sldc_crossings.toml"]
 design  = "design.json"
 
 [files]

@@ -3,7 +3,7 @@
 # Sign-off configuration of functional ECO 1 (release 1.1)
 # ============================================================
 
-include = ["signoff/sldc_eco1.limits.toml", "signoff/sldc_block.toml", "signoff/sldc_eco1_except.toml"]
+include = ["signoff/sldc_eco1.limits.toml", "signoff/sldc_block.toml", "signoff/sldc_crossings.toml", "signoff/sldc_eco1_except.toml"]
 design  = "eco/design.json"
 
 # The patched RTL and bench are copies made by make eco1-sources, and

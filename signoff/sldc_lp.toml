@@ -3,7 +3,7 @@
 # Sign-off configuration of release 1.2 (clock power)
 # ============================================================
 
-include = ["signoff/sldc_lp.limits.toml", "signoff/sldc_block.toml"]
+include = ["signoff/sldc_lp.limits.toml", "signoff/sldc_block.toml", "signoff/sldc_crossings.toml"]
 design  = "eco/design.json"
 
 # Release 1.1's patched RTL and bench (make eco1-sources), implemented
