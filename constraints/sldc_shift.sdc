@@ -123,7 +123,8 @@ set_clock_uncertainty -from [get_clocks ring_clk] -to [get_clocks clk] -setup [e
 set_clock_uncertainty -from [get_clocks ring_clk] -to [get_clocks clk] -hold  [expr {$shift_clock_offset + 0.05}]
 
 # With scan_en at 1 every scan flop takes SCD and ignores D, so the
-# functional crossings into D pins carry nothing while shifting.
+# functional crossings into D pins carry nothing while shifting. They keep
+# the bound of one shift cycle that every crossing has, with no hold check.
 foreach {launch capture} {clk ring_clk ring_clk clk} {
   set data_pins {}
   foreach pin [all_registers -clock $capture -data_pins] {
@@ -132,6 +133,7 @@ foreach {launch capture} {clk ring_clk ring_clk clk} {
       lappend data_pins $pin
     }
   }
-  # Same reason: a D pin is not read in shift mode.
-  set_false_path -from [get_clocks $launch] -to $data_pins
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks $launch] -to $data_pins
+  # Same paths: a D pin is not read in shift mode, so no hold relation exists.
+  set_false_path -hold -from [get_clocks $launch] -to $data_pins
 }

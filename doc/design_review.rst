@@ -196,12 +196,51 @@ No.  Failing case                                        Severity    Fix        
 29   The reason for mutant survivor 109 was read from    minor       The mutant is written into a copy of the 1.1      run M1 (runs/14-mutant-109.rst)
      the RTL and not simulated.                                      RTL and the bench runs on it
                                                                      (``scripts/run_mutant.sh``).
-30   No single ``make signoff`` has built both           minor       ``make signoff`` builds and signs off 1.0, 1.1    one ``make signoff`` from a clean
-     releases from an empty ``build/``.                              and 1.2 and runs every own check on the three     checkout with an empty ``build/``
-                                                                     databases.
+30   No single ``make signoff`` has built both           minor       ``make signoff`` builds and signs off the         one ``make signoff`` from a clean
+     releases from an empty ``build/``.                              current release and runs every own check on its   checkout with an empty ``build/``
+                                                                     database.
 ===  ==================================================  ==========  ================================================  ========================================
 
-Row 28 ran on the 1.1 GDS (run E4, no marker). Its run on a 1.2 GDS and
-the ``make signoff`` of row 30 from a clean checkout are still open: runs
-C1 to C4 (runs/16-release-1.2.rst to runs/18-release-1.2.rst) were each
-stopped before a 1.2 sign-off, and release 1.2 has no signed-off GDS yet.
+Row 28 ran on the 1.1 GDS (run E4, no marker). Its run on a 1.2 GDS is
+open, because release 1.2 has no signed-off GDS yet. Runs C1 to C4
+(runs/16-release-1.2.rst to runs/18-release-1.2.rst) were each stopped
+before a 1.2 sign-off. Since release 1.3, ``make signoff`` builds only the
+current release.
+
+--------------------------------------------
+5  Findings on the register ring crossings
+--------------------------------------------
+
+Releases 1.0 and 1.1 were found to break the Interface at the ring's
+handshakes with the core, and their constraints left two timing relations
+unchecked. Rows 31 to 35 are these findings, fixed in release 1.3. The three
+bench runs of rows 31 to 33 fail on release 1.1's RTL and pass on release
+1.3's (runs/19-release-1.3.rst).
+
+===  ==================================================  ==========  ================================================  ========================================
+No.  Failing case                                        Severity    Fix                                               Covered by
+===  ==================================================  ==========  ================================================  ========================================
+31   A ring reset after an odd number of sends clears    serious     The core's copies of the ring's toggles restart   ``ring_reset_send`` (one and two updates
+     the update toggle, which the core takes as a                    with the ring, through a third reset              before a ring reset held low, beats to
+     send, so it applies the defaults at the                         synchronizer that releases ``ring_rst_n`` on      the disabled lane dropped and counted)
+     assertion and a disabled lane takes data sets                   ``clk``. While it is low the copies clear on
+     while the ring is in reset.                                     ``clk`` edges and no configuration is applied.
+32   A ring reset after an odd number of captures        serious     The same copies of the request toggle clear with  ``ring_reset_counts`` (five drops and
+     clears the snapshot request, which the core                     the ring, and no snapshot is taken while the      five aborts counted across a ring reset)
+     takes as a capture, so it takes a snapshot that                 ring reset is low.
+     no capture reads and the counts are lost.
+33   A core reset shorter than a ``ring_clk`` period     serious     A core reset leaves the request copies and the    ``short_core_reset`` (48 trials of one
+     just after a capture edge clears the                            acknowledge alone, so the acknowledge returns     to three ``clk`` cycles at random
+     acknowledge, which then returns too late, and                   within the round trip, and ``core_alive`` only    phases, read from C + 4)
+     its short ``core_alive`` pulse can be missed, so                lets the ring load earlier.
+     the ring loads at C + 4 and every bit reads one
+     shift late.
+34   The capture round trip was bounded only by one      serious     The request and acknowledge wires are bounded to  sign-off's setup check in func mode, the
+     ``clk`` period on each wire, so a layout with                   4.5 ns each, which with 1 ns of skew fits the     round trip margin of the clock report,
+     about 7 ns on each passes sign-off and loads at                 10 ns that a ``ring_clk`` period leaves after     seen failing at a 31 ns ``ring_clk``
+     C + 4 with no reset at all.                                     four ``clk`` periods.                             (``tests/round_trip_fault.sh``)
+35   Shift mode called the two clocks unrelated, so      minor       Shift mode times both clocks on one period with   sign-off's setup and hold checks in
+     hold across chain 8's lockup latch hand-offs was                10 ns of offset as inter-clock uncertainty, and   shift mode, and the allowed offset in the
+     never timed and the allowed offset between the                  cuts only the crossings into D pins, which        Integration Notes, sections 4.1 and 11
+     shift clocks was not stated.                                    ``scan_en`` leaves unread.
+===  ==================================================  ==========  ================================================  ========================================

@@ -127,9 +127,15 @@ outputs. The chip may leave them unconnected.
 4.1  Clocks and modes
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block has the two clocks listed below. They are asynchronous to each
-other, and every crossing between them is bounded by a maximum delay of one
-``clk`` period of the mode, with no hold check.
+The block has the two clocks listed below. In func mode they are
+asynchronous, and every crossing between them is bounded by a maximum delay of
+one ``clk`` period, with no hold check. The request and the acknowledge of a
+capture have 4.5 ns each in release 1.3, so that the capture loads at the
+third ``ring_clk`` edge (Interface, sections 2.3 and 6.1). In shift mode the
+tester drives both clocks at one period, and their rising edges must lie
+within 10 ns of each other at the pins. The only paths between them are then
+the two lockup latch hand-offs of scan chain 8 (section 11), and the shift
+constraints time their setup and hold with that offset as uncertainty.
 
 ============  ============  ===========  ============  =======================
 Clock         Port          Period func  Period shift  Domain
@@ -489,8 +495,9 @@ capture    0            1              both at 25 MHz          from the pins
 =========  ===========  =============  ======================  ============================
 
 Both clocks must pulse in every shift cycle, because chain 8 holds the
-``ring_clk`` flops. The shift simulation of the final netlist of run R4 passed
-on every chain with either clock a quarter period (10 ns) behind the other.
+``ring_clk`` flops, and their rising edges must lie within 10 ns of each
+other. The shift simulation of the final netlist of run R4 passed on every
+chain with either clock a quarter period (10 ns) behind the other.
 ``scan_en`` also holds every clock gate open through its test input. The
 views hold constraints for func and shift only, and none for capture
 cycles. The chain order is delivered with the views as
