@@ -108,8 +108,11 @@ export CTS_BUF_DISTANCE       = 100
 
 # Margins for the step from estimated to extracted wires: sign-off found
 # macro pins 5% over their slew limit and 26% over their capacitance
-# limit, and hold 0.2 ns short at slow, after the first routed run.
-export SETUP_SLACK_MARGIN     = 0
+# limit, and hold 0.2 ns short at slow, after the first routed run. In
+# run R6 a clock gate enable behind a chain of weak buffers read 0.08 ns
+# worse at sign-off than at global routing, where its repair stopped at
+# +0.003 ns.
+export SETUP_SLACK_MARGIN     = 0.15
 export HOLD_SLACK_MARGIN      = 0.1
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 30

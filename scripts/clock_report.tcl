@@ -167,11 +167,13 @@ if {$macros == 0} {
 # Each wire counts from its launching clock pin to its first stage's
 # setup, and each clock adds its skew between the two flops it clocks.
 puts ""
-if {![info exists ::round_trip_budget] || ![info exists ::crossing_wire]} {
-  lappend faults "the constraints set no capture round trip"
+set clk_period  [get_property [get_clocks clk] period]
+set ring_period [get_property [get_clocks ring_clk] period]
+set round_trip_budget [expr {$ring_period - 4 * $clk_period}]
+if {$round_trip_budget <= 0} {
+  lappend faults "a ring_clk period of $ring_period ns leaves no round trip"
 } else {
   set wires {}
-  set skews {}
   foreach {name launch capture} {
     request     ring/snapshot_request*   ring_core/ring_sync/stage1?0?*
     acknowledge ring_core/snapshot_ack*  ring/core_sync/stage1?1?*
@@ -187,14 +189,20 @@ if {![info exists ::round_trip_budget] || ![info exists ::crossing_wire]} {
       lappend faults "no timed path for the $name wire"
       continue
     }
-    set wire [expr {$::crossing_wire - [get_property $path slack]}]
+    if {![$path is_path_delay]} {
+      lappend faults "the $name wire has no maximum delay"
+      continue
+    }
+    # the path's times are in seconds
+    set wire  [expr {([$path data_arrival_time] + [$path margin]) * 1e9}]
+    set limit [expr {([$path data_required_time] + [$path margin]) * 1e9}]
     set capture_clock_pin [get_pins [get_full_name [get_cells -of_objects $capture_pin]]/CLK]
     set launch_clock  [get_property $launch_pin arrival_max_rise]
     set capture_clock [get_property $capture_clock_pin arrival_min_rise]
     lappend wires $wire
     lappend clock_pins($name) $launch_clock $capture_clock
     puts [format "Capture %-12s wire %.3f ns of %.3f, launch clock %.3f, capture clock %.3f ns" \
-            $name $wire $::crossing_wire $launch_clock $capture_clock]
+            $name $wire $limit $launch_clock $capture_clock]
   }
   if {[llength $wires] == 2} {
     # ring_clk launches the request and captures the acknowledge, and
@@ -204,11 +212,11 @@ if {![info exists ::round_trip_budget] || ![info exists ::crossing_wire]} {
     set ring_skew [expr {$request_launch - $ack_capture}]
     set core_skew [expr {$ack_launch - $request_capture}]
     set used [expr {[tcl::mathop::+ {*}$wires] + $ring_skew + $core_skew}]
-    set margin [expr {$::round_trip_budget - $used}]
+    set margin [expr {$round_trip_budget - $used}]
     puts [format "Capture round trip: wires %.3f ns, ring_clk skew %+.3f, clk skew %+.3f, %.3f of %.3f ns, margin %.3f ns" \
-            [tcl::mathop::+ {*}$wires] $ring_skew $core_skew $used $::round_trip_budget $margin]
+            [tcl::mathop::+ {*}$wires] $ring_skew $core_skew $used $round_trip_budget $margin]
     if {$margin < 0} {
-      lappend faults [format "the capture round trip overruns its %.3f ns by %.3f ns" $::round_trip_budget [expr {-$margin}]]
+      lappend faults [format "the capture round trip overruns its %.3f ns by %.3f ns" $round_trip_budget [expr {-$margin}]]
     }
   }
 }
