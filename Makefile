@@ -25,12 +25,16 @@ STAMPS  := $(BUILD)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK)
 
+TIMING_OPENROAD = FLOW_DIR=flow RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
+                  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 openroad -no_init -no_splash -threads 8 -exit
+
 GLOBAL_PLACED    := $(RESULTS)/3_3_place_gp.odb
 PLACED           := $(RESULTS)/3_place.odb
 CLOCKED          := $(RESULTS)/4_cts.odb
 DETAIL_ROUTED    := $(RESULTS)/5_2_route.odb
 ANTENNA_REPAIRED := $(RESULTS)/5_3_fillcell.odb
 ECO_REPAIRED     := $(RESULTS)/5_4_eco.odb
+CLOCK_REPAIRED   := $(RESULTS)/5_5_clock_repair.odb
 ROUTED           := $(RESULTS)/5_route.odb
 FINAL            := $(RESULTS)/6_final.odb
 GDS              := $(RESULTS)/6_final.gds
@@ -122,6 +126,10 @@ $(eval $(call stage_key,eco_electrical,Routing repair,\
 $(eval $(call stage_key,clock_repair,Routing repair,\
   $(ECO_REPAIRED) flow/clock_repair.tcl flow/tree_nets.tcl,\
   $(ECO_REPAIRED)))
+$(eval $(call stage_key,timing,Routing repair,\
+  $(CLOCK_REPAIRED) $(RESULTS)/5_1_grt.sdc flow/lp/extract_corners.tcl flow/lp/eco_timing.tcl \
+  flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl,\
+  $(CLOCK_REPAIRED)))
 $(eval $(call stage_key,final,Routing,\
   $(ROUTED) $(RESULTS)/5_route.sdc,\
   $(ROUTED)))
@@ -176,10 +184,28 @@ $(ECO_REPAIRED): $(STAMPS)/eco_electrical.key
 
 # Tree nets that the repairs' detailed routing moved off Metal4 and
 # Metal5 are routed again alone, in a session of their own.
-$(ROUTED): $(STAMPS)/clock_repair.key
+$(CLOCK_REPAIRED): $(STAMPS)/clock_repair.key
 	FLOW_DIR=flow RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  openroad -no_init -no_splash -threads 8 -exit flow/clock_repair.tcl 2>&1 | tee $(LOGS)/5_5_clock_repair.log
 	$(ORFS) do-5_route.sdc
+	mv $(RESULTS)/5_route.odb $@
+
+# Setup and hold are repaired on the routed wires, extracted and scaled
+# to sign-off's corner factors, by release 1.2's timing stage. The repair
+# at global routing works on estimated wires, and in runs R6 and R7 one
+# clock gate enable read 0.08 to 0.09 ns short at sign-off where that
+# repair saw it met.
+$(ROUTED): $(STAMPS)/timing.key
+	cp $(CLOCK_REPAIRED) $(RESULTS)/5_6_timing.odb
+	LP_EXTRACT_DB=5_6_timing.odb $(TIMING_OPENROAD) flow/lp/extract_corners.tcl 2>&1 | tee $(LOGS)/5_6_extract.log
+	LP_TIMING_DB=5_6_timing.odb LP_TIMING_SDC=$(RESULTS)/5_1_grt.sdc LP_TIMING_REPORT=5_route_timing_drc.rpt \
+	  $(TIMING_OPENROAD) flow/lp/eco_timing.tcl 2>&1 | tee $(LOGS)/5_6_eco_timing.log
+	rm -f $(REPORTS)/5_route_timing_drc_repair_*.rpt
+	for round in 1 2 3; do \
+	  LP_DRC_DB=5_6_timing.odb LP_DRC_REPORT=5_route_timing_drc.rpt LP_DRC_ROUND=$$round \
+	    $(TIMING_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LOGS)/5_6_2_drc_repair_$$round.log; \
+	done
+	mv $(RESULTS)/5_6_timing.odb $@
 
 # The final report writes 6_final.odb before it deletes the routing
 # obstructions, so the reserved Metal5 tracks stay in the database.
@@ -487,7 +513,7 @@ $(ECO1_RESULTS)/1_synth.odb: $(STAMPS)/eco1_synth.key
 # Release 1.1's layout was release 1.0's final database changed by
 # eco/instances.tcl, eco/cones.py, eco/eco1.tcl and flow/clock_repair.tcl.
 # Release 1.3 is laid out afresh, so those scripts and
-# eco/frozen_except.py run only at the commit tagged v1.1.
+# eco/frozen_except.py run only at commit 6943886, release 1.1.
 
 # ------------------------------------------------------------
 # Extra DRC rules
