@@ -15,12 +15,15 @@ may route over the block only on the reserved Metal5 tracks and on TopMetal2.
 The ports and their behaviour are specified in the Multangular-SLDC Interface,
 and the floorplan and clocking in the Multangular-SLDC Specification.
 
-Two releases exist. Release 1.0 is run R4 (rebuilt as R5 from an empty build
-folder, database for database equal). Release 1.1 is functional ECO 1 on that
-database, run E3 (equal to run E2), which changes only the ``count_ok``
+Three releases exist. Release 1.0 is run R4 (rebuilt as R5 from an empty
+build folder, database for database equal). Release 1.1 is functional ECO 1 on
+that database, run E3 (equal to run E2), which changes only the ``count_ok``
 counter (section 14). Pins, outline, clock tree, supply and scan are the same
 in both, and every figure below holds for both releases unless section 14
-gives another one.
+gives another one. Release 1.3, run R7, mends the register ring's crossings
+and is laid out afresh by the same flow and scripts (section 15). Its pins,
+outline and supply grid are those of 1.0, and section 15 gives the figures
+that differ. A chip takes release 1.3.
 
 The figures in these notes are those of run R4, the release candidate. They
 are read from its final database (``6_final.odb``), its sign-off report, the
@@ -695,10 +698,61 @@ placed cells                    96,249          96,278
 power on the workload (mW)      132.59          132.60
 ==============================  ==============  ==============
 
-``make views`` writes the views of release 1.0 to ``build/views`` and those
-of release 1.1 to ``build/views-1.1``, with the same file names (section
-13.1). The 1.1 views are written from run E3's final database and its
-sign-off parasitics. A chip that takes release 1.1 uses only the 1.1 views,
-since the netlist, SPEF and timing models differ from 1.0's in the counter
-cells.
+The views of release 1.1 are written from run E3's final database and its
+sign-off parasitics, with the same file names as 1.0's (section 13.1), by
+``make views`` at commit ``6943886``. A chip that takes release
+1.1 uses only the 1.1 views, since the netlist, SPEF and timing models differ
+from 1.0's in the counter cells.
+
+---------------------
+15  Release 1.3
+---------------------
+
+Release 1.3 is release 1.1's RTL with the ring crossing mend, laid out
+afresh by the flow as run R8. Its port behaviour differs from 1.1's at the
+register ring only (Multangular-SLDC Interface, sections 6 and 7):
+
+- A ring reset no longer makes the core apply the defaults or take a
+  snapshot at its assertion. The core carries on until the ring's send at
+  the third ``ring_clk`` edge after the release, and the counters keep
+  counting through it.
+- A core reset of any width leaves a capture in flight to load at C + 3 at
+  the latest. After a core reset the core always waits for the ring's
+  answer to its reload request, so ``in_ready`` rises 17 to 22 ``clk``
+  cycles after ``rst_n`` in the testbench, within the bound of the
+  Interface, section 7.1.
+- The ``ring_rst_n`` pin also feeds a reset synchronizer on ``clk``. In func
+  mode it needs no timing relation to either clock.
+
+The constraints bound the capture request and acknowledge to 4.5 ns each,
+so that the ring's period must be at least four ``clk`` periods plus 10 ns
+(section 4.1), and time the two shift clocks as related, with their rising
+edges within 10 ns of each other. In run R8 the round trip uses 2.106 ns of
+its 10 ns at slow.
+
+Pins, outline and supply grid are laid by the same scripts and settings as
+in release 1.0. Every pin centre of R8's final database equals the table
+of section 3.1, and the outline is the flow's fixed one. The clock tree, scan
+chains and every cell's place are new. The figures that moved are listed
+below for run R8, from its sign-off and the clock report.
+
+==============================  ==============  ==============
+Figure                          1.1 (E3)        1.3 (R8)
+==============================  ==============  ==============
+setup slack, slow (ns)          +0.187          +0.083
+hold slack, fast (ns)           +0.054          +0.051
+largest port skew, slow (ns)    0.332           0.363
+mean ``clk`` arrival, slow      2.921           2.924
+macro clock lead, slow (ns)     0.95 to 1.07    0.92 to 1.04
+placed cells                    96,278          95,820
+power on the workload (mW)      132.60          132.28
+==============================  ==============  ==============
+
+The scan chains keep 16 chains of 785 to 786 flops, chain 8 holding the
+374 ``ring_clk`` flops between its two lockup latches, but their order is
+that of R8's placement. A chip that takes release 1.3 uses its own views,
+which ``make views`` writes from R8's final database and sign-off
+parasitics to ``build/views``, and generates its test patterns again from
+the delivered chain list. The delivered constraints name their own
+reference registers for the port budgets.
 

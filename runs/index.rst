@@ -58,6 +58,14 @@ L5     833dc5c     GDS, sign-off       -0.001     -0.001  +0.051          0     
 C4     8d866ae     stopped (1.0        n/a        n/a     n/a             n/a         n/a    n/a          `18-release-1.2.rst`
                    sign-off, 1.2
                    clock repair)
+B5     86fe86f     bench on 1.1 and    n/a        n/a     n/a             n/a         n/a    n/a          `19-release-1.3.rst`
+                   1.3 RTL
+R6     86fe86f     GDS, sign-off       -0.077     -0.08   +0.044          0           0      1,677,569    `19-release-1.3.rst`
+                   failed (setup)
+R7     e9042cc     GDS, sign-off       -0.089     -0.09   +0.043          0           0      1,677,843    `19-release-1.3.rst`
+                   failed (setup)
+R8     943e4d5     GDS, sign-off       +0.083     0.00    +0.051          0           0      1,677,895    `19-release-1.3.rst`
+1.3    943e4d5     release sign-off    +0.083     0.00    +0.051          0           0      1,677,895    `19-release-1.3.rst`
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
@@ -76,6 +84,10 @@ since its sign-off was stopped once the ECO was changed.
 L4's TNS was not kept: sign-off's report lists only the five worst paths.
 L5's figures come from its sign-off after the legalization stage; its
 stages up to the antenna repair are C3's, built from an empty ``build/``.
+
+R6 to R8 are release 1.3, a new layout of the patched RTL by the flow. R6
+ran from an empty flow folder, R7 from R6's placement and R8 from R7's
+clock repair, each stage where its inputs' content had changed.
 
 C1 is ``make signoff`` of a clean checkout with an empty ``build/``; its
 timing, DRC and area are 1.0's sign-off, and its overflow that of 1.2's
