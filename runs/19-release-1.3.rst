@@ -162,8 +162,9 @@ Figure                                 R6              R7              R8
 =====================================  ==============  ==============  ==============
 setup slack, func, slow (ns)           -0.077          -0.089          +0.083
 hold slack, func, fast (ns)            +0.044          +0.043          +0.051
-setup / hold slack, shift (ns)         +7.597 / +0.044 +7.600 / +0.043 +7.600 / +0.051
-port skew, slow (ns)                   n/a             0.363           0.363
+setup slack, shift, slow (ns)          +7.597          +7.600          +7.600
+hold slack, shift, fast (ns)           +0.044          +0.043          +0.051
+port skew, slow (ns)                   0.341           0.363           0.363
 placed cells                           95,802          95,817          95,820
 utilization without fill               60.73%          60.74%          60.74%
 power on the workload (mW)             132.26          132.28          132.28
