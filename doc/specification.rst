@@ -474,8 +474,9 @@ A third ``sldc_reset_sync`` releases ``ring_rst_n`` on ``clk``, and while it is
 low the core clears its copies on ``clk`` edges and takes neither a
 configuration nor a snapshot. Neither side therefore sees a change across a
 ring reset. A core reset leaves the copies alone, so a capture in flight is
-acknowledged on time, and the core clears only ``core_alive``, which lets the
-ring load a capture without the acknowledge.
+acknowledged on time. Of the signals that cross to the ring, a core reset
+clears only ``core_alive`` and the reload request, and a low ``core_alive``
+lets the ring load a capture without the acknowledge.
 
 Each side starts a transfer when its own reset releases, so the two copies of
 the configuration agree after either reset alone, however many updates came
