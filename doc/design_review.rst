@@ -201,8 +201,9 @@ No.  Failing case                                        Severity    Fix        
                                                                      database.
 ===  ==================================================  ==========  ================================================  ========================================
 
-Row 28 ran on the 1.1 GDS (run E4, no marker). Its run on a 1.2 GDS is
-open, because release 1.2 has no signed-off GDS yet. Runs C1 to C4
+Row 28 ran on the 1.1 GDS (run E4) and on the 1.3 GDS (run R8), with no
+marker. Its run on a 1.2 GDS is open, because release 1.2 has no
+signed-off GDS yet. Runs C1 to C4
 (runs/16-release-1.2.rst to runs/18-release-1.2.rst) were each stopped
 before a 1.2 sign-off. Since release 1.3, ``make signoff`` builds only the
 current release.

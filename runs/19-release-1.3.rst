@@ -207,9 +207,12 @@ instances, 26 arcs of each model within their bounds). Every pin centre of
 R8's final database equals the table of the Integration Notes, section 3.1
 (34 rows compared).
 
-The kit's extra DRC rules were started on R8's GDS in a DRC-only run
-(``make drc-extra DRC_LEVEL=sldc_eco2``) and had not finished at this
-commit.
+The kit's extra DRC rules then ran on R8's GDS in a DRC-only run
+(``make drc-extra DRC_LEVEL=sldc_eco2``, 72 minutes) and found no marker::
+
+   PASS  drc          3 of 3 items passed, 4298 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
 
 7  Not done
 -----------
