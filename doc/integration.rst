@@ -20,7 +20,7 @@ build folder, database for database equal). Release 1.1 is functional ECO 1 on
 that database, run E3 (equal to run E2), which changes only the ``count_ok``
 counter (section 14). Pins, outline, clock tree, supply and scan are the same
 in both, and every figure below holds for both releases unless section 14
-gives another one. Release 1.3, run R7, mends the register ring's crossings
+gives another one. Release 1.3, run R8, mends the register ring's crossings
 and is laid out afresh by the same flow and scripts (section 15). Its pins,
 outline and supply grid are those of 1.0, and section 15 gives the figures
 that differ. A chip takes release 1.3.

@@ -448,8 +448,8 @@ value that each lane has adopted.
 6.3  Counters
 ~~~~~~~~~~~~~
 
-Each lane has five counters on the ungated clock, listed below for release
-1.1. Release 1.0 also counts a file mark result (kind 1) with ``stat_ok`` = 1
+Each lane has five counters on the ungated clock, listed below for releases
+1.1 and 1.3. Release 1.0 also counts a file mark result (kind 1) with ``stat_ok`` = 1
 in count_ok.
 
 ==========  ==================================================

@@ -774,19 +774,24 @@ review or a failing test, and the change and its reason are recorded with the
 run that covers it. From freeze on, CI also measures the testbench's line and
 branch coverage against 90%.
 
-Release 1.0 is the frozen RTL. Later changes are functional ECOs on its routed
-database, and its RTL and flow scripts stay as they are, so that the 1.0
-database can always be rebuilt. Each ECO keeps its RTL and testbench changes
-as patches in ``eco/``, which the Makefile applies to a copy of the 1.0
-sources. The ECOs are listed below.
+Release 1.0 is the frozen RTL, and its RTL files stay as they are. A later
+change keeps its RTL and testbench changes as patches in ``eco/``, which the
+Makefile applies to a copy of the 1.0 sources. It is either a functional ECO
+on 1.0's routed database or laid out afresh by the flow from the patched
+sources. The Makefile lays out release 1.3, and release 1.2 as the flow
+variant of section 11; releases 1.0 and 1.1 are rebuilt at commit 6943886.
+The RTL changes are listed below.
 
-=======  =======  ==========================================================
-ECO      Release  Change
-=======  =======  ==========================================================
-1        1.1      ``count_ok`` counts results of kind 0 only (Multangular-SLDC
-                  Interface, section 6.3), and the lanes carry assertions on
-                  their datapath clock (section 6.5)
-=======  =======  ==========================================================
+=======  ==========================================================
+Release  Change
+=======  ==========================================================
+1.1      functional ECO 1 on 1.0's routed database: ``count_ok`` counts
+         results of kind 0 only (Multangular-SLDC Interface, section 6.3),
+         and the lanes carry assertions on their datapath clock (section
+         6.5)
+1.3      the patches of ECO 1 and the ring crossing mend (Multangular-SLDC
+         Interface, sections 6 and 7), laid out afresh as run R8
+=======  ==========================================================
 
 ------------------------------
 11  Release 1.2: clock power
@@ -840,5 +845,6 @@ each tap against the lane's gated registers, the registers' mean arrival and
 an estimate of its clock power; only a tree that meets them is routed. Three
 trees that meet them and still miss a power target, each a different and
 well-founded attempt, end the search; the target is then listed with its
-best figure and cause, and 1.1 stays the current release. The scan chains are
-stitched again on the new placement, so 1.2 delivers its own chain list.
+best figure and cause, and release 1.3 stays the current release. The scan
+chains are stitched again on the new placement, so 1.2 delivers its own chain
+list.
