@@ -206,7 +206,9 @@ marker. Its run on a 1.2 GDS is open, because release 1.2 has no
 signed-off GDS yet. Runs C1 to C4
 (runs/16-release-1.2.rst to runs/18-release-1.2.rst) were each stopped
 before a 1.2 sign-off. Since release 1.3, ``make signoff`` builds only the
-current release.
+current release, and row 30 ran for it as run C5 (runs/20-rebuild-1.3.rst):
+from a clean checkout with an empty ``build/``, it rebuilt release 1.3's
+databases equal to run R8's and passed sign-off and every own check.
 
 --------------------------------------------
 5  Findings on the register ring crossings

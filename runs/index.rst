@@ -66,6 +66,7 @@ R7     e9042cc     GDS, sign-off       -0.089     -0.09   +0.043          0     
                    failed (setup)
 R8     943e4d5     GDS, sign-off       +0.083     0.00    +0.051          0           0      1,677,895    `19-release-1.3.rst`
 1.3    943e4d5     release sign-off    +0.083     0.00    +0.051          0           0      1,677,895    `19-release-1.3.rst`
+C5     943e4d5     GDS, sign-off       +0.083     0.00    +0.051          0           0      1,677,895    `20-rebuild-1.3.rst`
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
@@ -92,3 +93,7 @@ clock repair, each stage where its inputs' content had changed.
 C1 is ``make signoff`` of a clean checkout with an empty ``build/``; its
 timing, DRC and area are 1.0's sign-off, and its overflow that of 1.2's
 global routing.
+
+C5 is ``make signoff`` of a clean checkout of commit ``787f4d2``, whose RTL
+patches, flow and sign-off configuration are those of ``943e4d5``, with an
+empty ``build/``. Its databases equal R8's, stage for stage.
