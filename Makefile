@@ -115,7 +115,8 @@ $(eval $(call stage_key,cts,Clock tree,\
   flow/clock_trunk.tcl flow/post_cts.tcl flow/padding.tcl flow/supplies.tcl,\
   $(PLACED)))
 $(eval $(call stage_key,route,Routing,\
-  $(CLOCKED) $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/clock_route.tcl flow/supplies.tcl flow/padding.tcl,\
+  $(CLOCKED) $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/sram_diodes.tcl flow/clock_route.tcl \
+  flow/supplies.tcl flow/padding.tcl,\
   $(CLOCKED)))
 $(eval $(call stage_key,eco,Routing repair,\
   $(DETAIL_ROUTED) flow/eco_antenna.tcl flow/padding.tcl flow/supplies.tcl,\
@@ -334,7 +335,8 @@ check-mbist-faults-fault: $(MBIST_BIN)
 # ------------------------------------------------------------
 
 .PHONY: check-routed check-rules check-utilization check-rail-taps check-clocks \
-        check-current check-scan-final check-reset-final check-routed-fault
+        check-current check-scan-final check-reset-final check-sram-diodes check-antenna-gds \
+        check-routed-fault
 
 SIGNOFF_DIR := $(BUILD)/signoff/sldc_eco2
 OPENROAD    := openroad -no_init -no_splash -threads 4 -exit
@@ -375,7 +377,17 @@ check-scan-final: $(CHECK_GDS)
 check-reset-final:
 	bash scripts/check_reset_x.sh $(CHECK_RTL) $(CHECK_OUT)/reset_x
 
-check-routed: check-rules check-utilization check-rail-taps check-clocks check-current check-scan-final check-reset-final
+check-sram-diodes: $(CHECK_GDS)
+	ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_sram_diodes.tcl
+
+# The kit's antenna deck, with a protection counted only from the metal
+# that joins it, on the GDS with the macros' own metal and gates. It runs
+# for about an hour at four threads.
+check-antenna-gds: $(CHECK_GDS)
+	python3 scripts/check_antenna_gds.py $(CHECK_GDS) sldc $(CHECK_OUT)/antenna_gds --threads 4
+
+check-routed: check-rules check-utilization check-rail-taps check-clocks check-current check-scan-final \
+              check-reset-final check-sram-diodes check-antenna-gds
 
 check-routed-fault: $(GDS)
 	ODB=$(FINAL) SDC=$(RESULTS)/6_final.sdc $(OPENROAD) tests/rules_fault.tcl
@@ -383,6 +395,8 @@ check-routed-fault: $(GDS)
 	bash tests/clock_lead_fault.sh $(CLOCKED)
 	bash tests/current_density_fault.sh $(FINAL) $(SIGNOFF_DIR)/ir
 	bash tests/round_trip_fault.sh $(FINAL) $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+	ODB=$(FINAL) $(OPENROAD) tests/sram_diode_fault.tcl
+	bash tests/antenna_gds_fault.sh $(BUILD)/antenna_fault
 
 # ------------------------------------------------------------
 # Hand-off views

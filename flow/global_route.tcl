@@ -20,3 +20,11 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 # Padding lives only in the session, and repair legalizes after routing.
 source $::env(FLOW_DIR)/padding.tcl
+
+# ------------------------------------------------------------
+# Macro input diodes
+# ------------------------------------------------------------
+
+# A diode beside every history macro input, legalized with the padding
+# above.
+source $::env(FLOW_DIR)/sram_diodes.tcl
