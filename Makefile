@@ -115,7 +115,7 @@ $(eval $(call stage_key,cts,Clock tree,\
   flow/clock_trunk.tcl flow/post_cts.tcl flow/padding.tcl flow/supplies.tcl,\
   $(PLACED)))
 $(eval $(call stage_key,route,Routing,\
-  $(CLOCKED) $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/sram_diodes.tcl flow/clock_route.tcl \
+  $(CLOCKED) $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/input_diodes.tcl flow/clock_route.tcl \
   flow/supplies.tcl flow/padding.tcl,\
   $(CLOCKED)))
 $(eval $(call stage_key,eco,Routing repair,\
@@ -335,7 +335,7 @@ check-mbist-faults-fault: $(MBIST_BIN)
 # ------------------------------------------------------------
 
 .PHONY: check-routed check-rules check-utilization check-rail-taps check-clocks \
-        check-current check-scan-final check-reset-final check-sram-diodes check-antenna-gds \
+        check-current check-scan-final check-reset-final check-input-diodes check-antenna-gds \
         check-routed-fault
 
 SIGNOFF_DIR := $(BUILD)/signoff/sldc_eco2
@@ -377,8 +377,8 @@ check-scan-final: $(CHECK_GDS)
 check-reset-final:
 	bash scripts/check_reset_x.sh $(CHECK_RTL) $(CHECK_OUT)/reset_x
 
-check-sram-diodes: $(CHECK_GDS)
-	ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_sram_diodes.tcl
+check-input-diodes: $(CHECK_GDS)
+	ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_input_diodes.tcl
 
 # The kit's antenna deck, with a protection counted only from the metal
 # that joins it, on the GDS with the macros' own metal and gates. It runs
@@ -387,7 +387,7 @@ check-antenna-gds: $(CHECK_GDS)
 	python3 scripts/check_antenna_gds.py $(CHECK_GDS) sldc $(CHECK_OUT)/antenna_gds --threads 4
 
 check-routed: check-rules check-utilization check-rail-taps check-clocks check-current check-scan-final \
-              check-reset-final check-sram-diodes check-antenna-gds
+              check-reset-final check-input-diodes check-antenna-gds
 
 check-routed-fault: $(GDS)
 	ODB=$(FINAL) SDC=$(RESULTS)/6_final.sdc $(OPENROAD) tests/rules_fault.tcl
@@ -395,7 +395,7 @@ check-routed-fault: $(GDS)
 	bash tests/clock_lead_fault.sh $(CLOCKED)
 	bash tests/current_density_fault.sh $(FINAL) $(SIGNOFF_DIR)/ir
 	bash tests/round_trip_fault.sh $(FINAL) $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
-	ODB=$(FINAL) $(OPENROAD) tests/sram_diode_fault.tcl
+	ODB=$(FINAL) $(OPENROAD) tests/input_diode_fault.tcl
 	bash tests/antenna_gds_fault.sh $(BUILD)/antenna_fault
 
 # ------------------------------------------------------------

@@ -22,9 +22,9 @@ set_global_routing_layer_adjustment Metal5 0.15
 source $::env(FLOW_DIR)/padding.tcl
 
 # ------------------------------------------------------------
-# Macro input diodes
+# Input diodes
 # ------------------------------------------------------------
 
-# A diode beside every history macro input, legalized with the padding
-# above.
-source $::env(FLOW_DIR)/sram_diodes.tcl
+# A diode beside every history macro input and every block input,
+# legalized with the padding above.
+source $::env(FLOW_DIR)/input_diodes.tcl
