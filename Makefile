@@ -115,21 +115,22 @@ $(eval $(call stage_key,cts,Clock tree,\
   flow/clock_trunk.tcl flow/post_cts.tcl flow/padding.tcl flow/supplies.tcl,\
   $(PLACED)))
 $(eval $(call stage_key,route,Routing,\
-  $(CLOCKED) $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/input_diodes.tcl flow/clock_route.tcl \
-  flow/supplies.tcl flow/padding.tcl,\
+  $(CLOCKED) $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/post_global_route.tcl flow/input_diodes.tcl \
+  flow/clock_route.tcl flow/supplies.tcl flow/padding.tcl,\
   $(CLOCKED)))
 $(eval $(call stage_key,eco,Routing repair,\
   $(DETAIL_ROUTED) flow/eco_antenna.tcl flow/padding.tcl flow/supplies.tcl,\
   $(DETAIL_ROUTED)))
 $(eval $(call stage_key,eco_electrical,Routing repair,\
-  $(ANTENNA_REPAIRED) flow/extract.tcl flow/eco_electrical.tcl flow/padding.tcl flow/supplies.tcl,\
+  $(ANTENNA_REPAIRED) flow/extract.tcl flow/eco_electrical.tcl flow/input_diodes.tcl flow/padding.tcl \
+  flow/supplies.tcl,\
   $(ANTENNA_REPAIRED)))
 $(eval $(call stage_key,clock_repair,Routing repair,\
   $(ECO_REPAIRED) flow/clock_repair.tcl flow/tree_nets.tcl,\
   $(ECO_REPAIRED)))
 $(eval $(call stage_key,timing,Routing repair,\
   $(CLOCK_REPAIRED) $(RESULTS)/5_1_grt.sdc flow/lp/extract_corners.tcl flow/lp/eco_timing.tcl \
-  flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl,\
+  flow/input_diodes.tcl flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl,\
   $(CLOCK_REPAIRED)))
 $(eval $(call stage_key,final,Routing,\
   $(ROUTED) $(RESULTS)/5_route.sdc,\
@@ -266,6 +267,7 @@ ci:
 	$(MAKE) lock-lp || status=1; \
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) check-mbist-faults || status=1; \
+	$(MAKE) check-antenna-fault || status=1; \
 	$(MAKE) ci-flow early check-floorplan check-scan || status=1; \
 	exit $$status
 
@@ -396,6 +398,13 @@ check-routed-fault: $(GDS)
 	bash tests/current_density_fault.sh $(FINAL) $(SIGNOFF_DIR)/ir
 	bash tests/round_trip_fault.sh $(FINAL) $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 	ODB=$(FINAL) $(OPENROAD) tests/input_diode_fault.tcl
+	$(MAKE) check-antenna-fault
+
+# The GDS antenna check on the two small layouts of
+# tests/cases/antenna_case.py: it must fail the bare macro input and pass
+# the one with its diode.
+.PHONY: check-antenna-fault
+check-antenna-fault:
 	bash tests/antenna_gds_fault.sh $(BUILD)/antenna_fault
 
 # ------------------------------------------------------------
@@ -616,21 +625,22 @@ $(eval $(call lp_stage_key,lp_cts,Clock tree,\
   flow/padding.tcl flow/supplies.tcl flow/lp/clock_tree.tcl flow/lp/post_cts.tcl flow/lp/balance.tcl \
   flow/lp/clock_groups.tcl flow/lp/size_tree.tcl flow/lp/trim_tree.tcl flow/lp/swap_master.tcl,$(LP_PLACED)))
 $(eval $(call lp_stage_key,lp_route,Routing,\
-  $(LP_CLOCKED) $(LP_RESULTS)/4_cts.sdc flow/global_route.tcl flow/clock_route.tcl flow/supplies.tcl flow/padding.tcl,\
+  $(LP_CLOCKED) $(LP_RESULTS)/4_cts.sdc flow/global_route.tcl flow/post_global_route.tcl flow/input_diodes.tcl \
+  flow/clock_route.tcl flow/supplies.tcl flow/padding.tcl,\
   $(LP_CLOCKED)))
 $(eval $(call lp_stage_key,lp_eco,Routing repair,$(LP_DETAILED) flow/eco_antenna.tcl flow/padding.tcl flow/supplies.tcl,$(LP_DETAILED)))
 $(eval $(call lp_stage_key,lp_eco_electrical,Routing repair,\
-  $(LP_ANTENNA) flow/extract.tcl flow/eco_electrical.tcl flow/padding.tcl flow/supplies.tcl flow/global_route.tcl flow/lp/drc_repair.tcl,\
+  $(LP_ANTENNA) flow/extract.tcl flow/eco_electrical.tcl flow/input_diodes.tcl flow/padding.tcl flow/supplies.tcl flow/global_route.tcl flow/lp/drc_repair.tcl,\
   $(LP_ANTENNA)))
 $(eval $(call lp_stage_key,lp_clock_repair,Routing repair,\
   $(LP_REPAIRED) flow/clock_repair.tcl flow/tree_nets.tcl flow/global_route.tcl flow/padding.tcl \
   flow/lp/drc_repair.tcl,$(LP_REPAIRED)))
 $(eval $(call lp_stage_key,lp_timing,Routing repair,\
   $(LP_CLOCK_REPAIRED) $(LP_RESULTS)/5_1_grt.sdc flow/lp/extract_corners.tcl flow/lp/eco_timing.tcl \
-  flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl,$(LP_CLOCK_REPAIRED)))
+  flow/input_diodes.tcl flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl,$(LP_CLOCK_REPAIRED)))
 $(eval $(call lp_stage_key,lp_timing2,Routing repair,\
   $(LP_TIMED) $(LP_RESULTS)/5_1_grt.sdc flow/lp/extract_corners.tcl flow/lp/eco_timing.tcl \
-  flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl,$(LP_TIMED)))
+  flow/input_diodes.tcl flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl,$(LP_TIMED)))
 $(eval $(call lp_stage_key,lp_legalize,Routing repair,\
   $(LP_TIMED2) flow/lp/eco_legalize.tcl flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl \
   flow/supplies.tcl,$(LP_TIMED2)))

@@ -123,6 +123,9 @@ export SKIP_REPORT_METRICS    = 1
 # ------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL          = $(PROJECT_DIR)/flow/global_route.tcl
+# Diodes beside every input of the history macros and of the block,
+# after the repairs (flow/input_diodes.tcl).
+export POST_GLOBAL_ROUTE_TCL         = $(PROJECT_DIR)/flow/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
 
 # Decap, fill and the clock tree nets go in between global and detailed

@@ -39,6 +39,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 repair_design -verbose -slew_margin 15 -cap_margin 15
 
+# A buffer on a macro or port net can leave a pin on a new net without
+# its diode, which then goes in among the changed cells.
+source $::env(FLOW_DIR)/input_diodes.tcl
+set diodes [add_input_diodes]
+
 # Unchanged cells are locked, so only new and resized cells move.
 set changed {}
 set locked  {}
@@ -66,6 +71,7 @@ utl::info FLW 950 "Electrical repair: [llength $changed] cells added or resized.
 if {[llength $changed] > 0} {
   source $::env(FLOW_DIR)/padding.tcl
   detailed_placement
+  report_input_diodes $diodes
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -20,11 +20,3 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 # Padding lives only in the session, and repair legalizes after routing.
 source $::env(FLOW_DIR)/padding.tcl
-
-# ------------------------------------------------------------
-# Input diodes
-# ------------------------------------------------------------
-
-# A diode beside every history macro input and every block input,
-# legalized with the padding above.
-source $::env(FLOW_DIR)/input_diodes.tcl

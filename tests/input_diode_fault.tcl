@@ -31,21 +31,25 @@ proc run_check {db_file} {
 }
 
 set ::failures 0
-proc expect {name result line} {
+# The check must fail and report one of the lines given.
+proc expect {name result lines} {
   lassign $result status output
   set found 0
   foreach text [split $output \n] {
-    if {$text eq "check_input_diodes: FAULT $line"} {
-      set found 1
+    foreach line $lines {
+      if {$text eq "check_input_diodes: FAULT $line"} {
+        set found 1
+        set shown $line
+      }
     }
   }
   if {$status == 0 || !$found} {
-    puts "input_diode_fault: $name: expected the check to fail with: $line"
+    puts "input_diode_fault: $name: expected the check to fail with one of: [join $lines { | }]"
     puts $output
     incr ::failures
   } else {
     puts "input_diode_fault: $name: check failed as expected"
-    puts "  $line"
+    puts "  $shown"
   }
 }
 
@@ -121,8 +125,8 @@ set dx [expr {max(0, max([$pin xMin] - [$moved xMax], [$moved xMin] - [$pin xMax
 set dy [expr {max(0, max([$pin yMin] - [$moved yMax], [$moved yMin] - [$pin yMax]))}]
 set distance [format %.2f [expr {double($dx + $dy) / $dbu}]]
 write_db [file join $work moved.odb]
-expect "diode moved 100 um" [run_check [file join $work moved.odb]] \
-  "$pin_name (net $net_name): nearest diode $distance um from the pin, bound 50.0 um"
+expect "diode moved 100 um" [run_check [file join $work moved.odb]] [list \
+  "$pin_name (net $net_name) has no diode of its own within 50.0 um, nearest on its net $distance um"]
 
 # --------------------------------------------------------------
 # Diode removed
@@ -132,7 +136,7 @@ $diode setLocation [$box xMin] [$box yMin]
 odb::dbInst_destroy $diode
 write_db [file join $work removed.odb]
 expect "diode removed" [run_check [file join $work removed.odb]] \
-  "$pin_name (net $net_name) has no diode on its net"
+  [list "$pin_name (net $net_name) has no diode on its net"]
 
 # --------------------------------------------------------------
 # Diodes of one input port taken out
@@ -144,77 +148,103 @@ proc gap {a b} {
   return [expr {$dx + $dy}]
 }
 
-# The nearest diode left on the net, as the check words it.
-proc nearest_text {name net box} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set nearest ""
-  foreach other [$net getITerms] {
-    set cell [$other getInst]
-    if {[[$cell getMaster] getType] ne "CORE_ANTENNACELL"} continue
-    set distance [gap $box [$cell getBBox]]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-    }
-  }
-  if {$nearest eq ""} {
-    return "$name (net [$net getName]) has no diode on its net"
-  }
-  return [format "%s (net %s): nearest diode %.2f um from the pin, bound 50.0 um" \
-    $name [$net getName] [expr {double($nearest) / $dbu}]]
+proc is_diode {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
 }
 
 # The input port whose nearest load lies farthest from its pin, so that
-# the diodes at the pin and at the load are judged apart.
-set chosen ""
-set chosen_gap 0
+# the diodes at the pin and at the load are judged apart, and an input
+# port with one load close by and two diodes, both within reach of both
+# pins.
+set far ""
+set far_gap 0
+set near ""
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL CLOCK}} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
-  set nearest ""
+  set loads {}
+  set diodes {}
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    if {[is_diode [$iterm getInst]]} {
+      lappend diodes [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} continue
+  set nearest ""
+  foreach iterm $loads {
     set distance [gap [$bterm getBBox] [$iterm getBBox]]
     if {$nearest eq "" || $distance < $nearest} {
       set nearest $distance
     }
   }
-  if {$nearest ne "" && $nearest > $chosen_gap} {
-    set chosen [list $bterm $net]
-    set chosen_gap $nearest
+  if {$nearest > $far_gap} {
+    set far [list $bterm $net]
+    set far_gap $nearest
+  }
+  if {$near eq "" && [llength $loads] == 1 && [llength $diodes] == 2} {
+    set reach 1
+    foreach cell $diodes {
+      foreach box [list [$bterm getBBox] [[lindex $loads 0] getBBox]] {
+        if {[gap $box [$cell getBBox]] > 50 * $dbu} {
+          set reach 0
+        }
+      }
+    }
+    if {$reach} {
+      set near [list $bterm $net [lindex $loads 0] $diodes]
+    }
   }
 }
-if {$chosen eq "" || $chosen_gap <= 100 * $dbu} {
+if {$far eq "" || $far_gap <= 100 * $dbu} {
   puts "input_diode_fault: no input port has its loads more than 100 um from its pin"
   exit 1
 }
-lassign $chosen bterm net
-puts "input_diode_fault: seeding faults at port [$bterm getName], loads from\
-  [format %.1f [expr {double($chosen_gap) / $dbu}]] um away"
-
-# Every diode within 50 um of the pin goes, and every one within 50 um
-# of the port's first load, in the database that already lacks the macro
-# diode above. Both pins must be reported.
-set load ""
-foreach iterm [$net getITerms] {
-  if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-    set load $iterm
-    break
-  }
+if {$near eq ""} {
+  puts "input_diode_fault: no input port has one load and two diodes within reach of both"
+  exit 1
 }
+
+# Every diode of the far port's net goes: both of its pins must be
+# reported. One of the near port's two diodes goes: the other can serve
+# only one of its two pins, so the port or its load must be reported as
+# without a diode of its own. Both go into the database that already
+# lacks the macro diode above.
+lassign $far bterm net
+puts "input_diode_fault: seeding faults at port [$bterm getName], loads from\
+  [format %.1f [expr {double($far_gap) / $dbu}]] um away"
+set lines {}
 foreach iterm [$net getITerms] {
   set cell [$iterm getInst]
-  if {[[$cell getMaster] getType] ne "CORE_ANTENNACELL"} continue
-  if {[gap [$bterm getBBox] [$cell getBBox]] <= 50 * $dbu || [gap [$load getBBox] [$cell getBBox]] <= 50 * $dbu} {
+  if {[is_diode $cell]} {
     odb::dbInst_destroy $cell
   }
 }
-set port_line [nearest_text "port [$bterm getName]" $net [$bterm getBBox]]
-set load_line [nearest_text "[[$load getInst] getName]/[[$load getMTerm] getName]" $net [$load getBBox]]
+lappend lines "port [$bterm getName] (net [$net getName]) has no diode on its net"
+foreach iterm [$net getITerms] {
+  lappend lines "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] (net [$net getName]) has no diode on its net"
+}
+
+lassign $near bterm net load diodes
+puts "input_diode_fault: seeding a fault at port [$bterm getName] and its load\
+  [[$load getInst] getName]"
+odb::dbInst_destroy [lindex $diodes 0]
+set left [lindex $diodes 1]
+set either [list \
+  [format "port %s (net %s) has no diode of its own within 50.0 um, nearest on its net %.2f um" \
+    [$bterm getName] [$net getName] [expr {double([gap [$bterm getBBox] [$left getBBox]]) / $dbu}]] \
+  [format "%s/%s (net %s) has no diode of its own within 50.0 um, nearest on its net %.2f um" \
+    [[$load getInst] getName] [[$load getMTerm] getName] [$net getName] \
+    [expr {double([gap [$load getBBox] [$left getBBox]]) / $dbu}]]]
+
 write_db [file join $work port.odb]
 set result [run_check [file join $work port.odb]]
-expect "diodes at the port pin removed" $result $port_line
-expect "diodes at the port's load removed" $result $load_line
+foreach line $lines {
+  expect "far port's diodes removed" $result [list $line]
+}
+expect "one of the near port's diodes removed" $result $either
 
 file delete -force $work
 if {$::failures > 0} {

@@ -70,6 +70,11 @@ source $::env(FLOW_DIR)/global_route.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.08 -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# A hold buffer on a macro or port net can leave a pin on a new net
+# without its diode, which then goes in among the changed cells.
+source $::env(FLOW_DIR)/input_diodes.tcl
+set diodes [add_input_diodes]
 ::slacks "After the timing repair (changed nets estimated)"
 
 # Unchanged cells are locked, so only new and resized cells move.
@@ -102,6 +107,7 @@ utl::info FLW 971 "Timing repair: [llength $changed] cells added or resized."
 if {[llength $changed] > 0} {
   source $::env(FLOW_DIR)/padding.tcl
   detailed_placement
+  report_input_diodes $diodes
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
