@@ -20,9 +20,10 @@
 #   between them.
 #
 # This file only defines procedures. add_input_diodes gives a diode to
-# every such pin that has none of its own within 50 um on its net, where a
-# diode belongs to the judged pin of its net nearest to it, as in
-# scripts/check_input_diodes.tcl. The flow calls it after the repairs of
+# every such pin that has none of its own within 50 um on its net: the
+# pins of each net and its diodes within reach are matched one to one by
+# a maximum matching, as in scripts/check_input_diodes.tcl, and each pin
+# left over gets a new diode. The flow calls it after the repairs of
 # global routing (flow/post_global_route.tcl), when every pin needs one,
 # and again after each repair on the routed database that may insert
 # buffers, which can leave a pin on a new net without its diode. The
@@ -51,6 +52,20 @@ proc input_diode_keepout {block inst} {
     }
   }
   utl::error FLW 988 "Macro [$inst getName] has no keep-out."
+}
+
+# One augmenting path of the matching from pin $pin, over the lists of
+# ::input_diode_reach.
+proc input_diode_augment {pin} {
+  foreach cell [lindex $::input_diode_reach $pin] {
+    if {[info exists ::input_diode_seen($cell)]} continue
+    set ::input_diode_seen($cell) 1
+    if {![info exists ::input_diode_owner($cell)] || [input_diode_augment $::input_diode_owner($cell)]} {
+      set ::input_diode_owner($cell) $pin
+      return 1
+    }
+  }
+  return 0
 }
 
 # The judged pins, as a dict from net name to a list of
@@ -124,22 +139,34 @@ proc add_input_diodes {} {
   set added {}
   dict for {net_name pins} [input_diode_pins $block $diode] {
     set net [$block findNet $net_name]
-    # Each diode on the net belongs to the judged pin nearest to it.
-    set own [dict create]
+    # The diodes within reach of each pin, nearest first, and a maximum
+    # matching of pins to them.
+    set cells {}
     foreach iterm [$net getITerms] {
-      set cell [$iterm getInst]
-      if {![input_diode_is_diode $cell]} continue
-      set best ""
+      if {[input_diode_is_diode [$iterm getInst]]} {
+        lappend cells [$iterm getInst]
+      }
+    }
+    set ::input_diode_reach {}
+    foreach pin $pins {
+      set within {}
       set index 0
-      foreach pin $pins {
+      foreach cell $cells {
         set distance [input_diode_gap [lindex $pin 2] [$cell getBBox]]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $index]
+        if {$distance <= $bound} {
+          lappend within [list $index $distance]
         }
         incr index
       }
-      lassign $best distance index
-      if {$distance <= $bound} {
+      lappend ::input_diode_reach [lmap entry [lsort -integer -index 1 $within] {lindex $entry 0}]
+    }
+    array unset ::input_diode_owner
+    array set ::input_diode_owner {}
+    set own [dict create]
+    for {set index 0} {$index < [llength $pins]} {incr index} {
+      array unset ::input_diode_seen
+      array set ::input_diode_seen {}
+      if {[input_diode_augment $index]} {
         dict set own $index 1
       }
     }
