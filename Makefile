@@ -115,7 +115,7 @@ $(eval $(call stage_key,cts,Clock tree,\
   flow/clock_trunk.tcl flow/post_cts.tcl flow/padding.tcl flow/supplies.tcl,\
   $(PLACED)))
 $(eval $(call stage_key,route,Routing,\
-  $(CLOCKED) $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/post_global_route.tcl flow/input_diodes.tcl \
+  $(CLOCKED) $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/input_diodes.tcl \
   flow/clock_route.tcl flow/supplies.tcl flow/padding.tcl,\
   $(CLOCKED)))
 $(eval $(call stage_key,eco,Routing repair,\
@@ -625,7 +625,7 @@ $(eval $(call lp_stage_key,lp_cts,Clock tree,\
   flow/padding.tcl flow/supplies.tcl flow/lp/clock_tree.tcl flow/lp/post_cts.tcl flow/lp/balance.tcl \
   flow/lp/clock_groups.tcl flow/lp/size_tree.tcl flow/lp/trim_tree.tcl flow/lp/swap_master.tcl,$(LP_PLACED)))
 $(eval $(call lp_stage_key,lp_route,Routing,\
-  $(LP_CLOCKED) $(LP_RESULTS)/4_cts.sdc flow/global_route.tcl flow/post_global_route.tcl flow/input_diodes.tcl \
+  $(LP_CLOCKED) $(LP_RESULTS)/4_cts.sdc flow/global_route.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/input_diodes.tcl \
   flow/clock_route.tcl flow/supplies.tcl flow/padding.tcl,\
   $(LP_CLOCKED)))
 $(eval $(call lp_stage_key,lp_eco,Routing repair,$(LP_DETAILED) flow/eco_antenna.tcl flow/padding.tcl flow/supplies.tcl,$(LP_DETAILED)))

@@ -122,9 +122,10 @@ export SKIP_REPORT_METRICS    = 1
 # Routing
 # ------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL          = $(PROJECT_DIR)/flow/global_route.tcl
 # Diodes beside every input of the history macros and of the block,
-# after the repairs (flow/input_diodes.tcl).
+# before the repairs and for the pins they move after them
+# (flow/input_diodes.tcl).
+export PRE_GLOBAL_ROUTE_TCL          = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL         = $(PROJECT_DIR)/flow/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
 

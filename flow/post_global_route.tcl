@@ -3,19 +3,42 @@
 # Input diodes after the repairs of global routing
 # ============================================================
 
-# The repairs of global routing buffer long and wide nets and so share
-# out the loads of the macro and port nets anew, which leaves diodes
-# placed before them on the wrong side of a buffer. The diodes therefore
-# go in after those repairs and the flow's antenna repair
-# (flow/input_diodes.tcl). The incremental global router routes their
-# nets and those of the cells that legalization moves.
+# The fanout and slew repairs of global routing share out the loads of a
+# net anew, which can leave a macro or port pin on a new net without its
+# diode (17 macro inputs in run D1). Such pins get theirs here
+# (flow/input_diodes.tcl). A new diode is one more load on its net, so
+# the flow's electrical repair runs again after it, and the round repeats
+# until no pin lacks a diode, at most four times. The incremental global
+# router routes the nets that change.
 source $::env(FLOW_DIR)/input_diodes.tcl
 source $::env(FLOW_DIR)/padding.tcl
 
-global_route -start_incremental
-set added [add_input_diodes]
-source $::env(FLOW_DIR)/supplies.tcl
-detailed_placement
-global_route -end_incremental
+for {set round 1} {$round <= 4} {incr round} {
+  global_route -start_incremental
+  set added [add_input_diodes]
+  source $::env(FLOW_DIR)/supplies.tcl
+  detailed_placement
+  global_route -end_incremental
+  report_input_diodes $added
+  utl::info FLW 990 "Input diode round $round: [llength $added] diodes added."
+  if {[llength $added] == 0} break
+  if {$round == 4} {
+    utl::warn FLW 991 "Input diodes still added in round 4; no electrical repair after them."
+    break
+  }
+
+  # The electrical repair reads placement parasitics here: after the
+  # incremental rounds, global routing parasitics stopped it with
+  # EST-0104 (inconsistent parasitics state). The fanout limit that the
+  # new diodes press on does not depend on them. It runs inside the
+  # incremental window, so that the global router learns of the nets it
+  # makes: outside it, legalization then crashed the router on such a
+  # net.
+  global_route -start_incremental
+  estimate_parasitics -placement
+  repair_design_helper
+  source $::env(FLOW_DIR)/supplies.tcl
+  detailed_placement
+  global_route -end_incremental
+}
 check_placement
-report_input_diodes $added
