@@ -116,6 +116,102 @@ proc input_diode_pins {block diode} {
   return $pins
 }
 
+# Each pin's diode is one more load on its net, against the Liberty
+# fanout limit of 8. A net whose loads and judged macro pins together
+# pass that limit would have the repairs buffer it after the diodes go
+# in, and such a buffer can part a pin from its diode. Those nets are
+# split first: each group of up to four of their macro pins, in order
+# along the macro edge, moves behind a buffer of its own placed in line
+# with them just past the keep-out, so that the buffer's net holds the
+# pins and, later, their diodes. On a clock net (the lane's macro clock,
+# eight clock pins on two macros) the groups are the macros, behind an
+# sg13g2_buf_16 each, which adds one buffer stage to the macro clock
+# lead. Returns the number of buffers inserted.
+proc split_macro_input_nets {} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set diode  [$db findMaster sg13g2_antennanp]
+  set signal_buffer [$db findMaster sg13g2_buf_2]
+  set clock_buffer  [$db findMaster sg13g2_buf_16]
+  if {$signal_buffer eq "NULL" || $clock_buffer eq "NULL"} {
+    utl::error FLW 992 "The buffer cells sg13g2_buf_2 and sg13g2_buf_16 are not loaded."
+  }
+  set limit 8
+  set inserted 0
+  set number 0
+  dict for {net_name pins} [input_diode_pins $block $diode] {
+    set net [$block findNet $net_name]
+    set macro_pins {}
+    foreach pin $pins {
+      if {[lindex $pin 0] eq "macro"} {
+        lappend macro_pins $pin
+      }
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {[llength $macro_pins] == 0 || $loads + [llength $macro_pins] <= $limit} continue
+
+    # groups of pins, by macro on a clock net, by four along the edge
+    # otherwise
+    set groups {}
+    if {[$net getSigType] eq "CLOCK"} {
+      set master $clock_buffer
+      set by_macro [dict create]
+      foreach pin $macro_pins {
+        set macro [string range [lindex $pin 1] 0 [expr {[string last / [lindex $pin 1]] - 1}]]
+        dict lappend by_macro $macro $pin
+      }
+      set groups [dict values $by_macro]
+    } else {
+      set master $signal_buffer
+      set sorted [lsort -integer -index 3 $macro_pins]
+      for {set first 0} {$first < [llength $sorted]} {incr first 4} {
+        lappend groups [lrange $sorted $first [expr {$first + 3}]]
+      }
+    }
+
+    foreach members $groups {
+      set x 0
+      foreach pin $members {
+        set x [expr {$x + [lindex $pin 3]}]
+      }
+      set x [expr {$x / [llength $members]}]
+      set y [lindex [lindex $members 0] 4]
+      while {[$block findInst "input_split_$number"] ne "NULL" || [$block findNet "input_split_$number"] ne "NULL"} {
+        incr number
+      }
+      set cell [odb::dbInst_create $block $master "input_split_$number"]
+      set new_net [odb::dbNet_create $block "input_split_$number"]
+      $new_net setSigType [$net getSigType]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+          [$cell findITerm [$mterm getName]] connect $net
+        } else {
+          [$cell findITerm [$mterm getName]] connect $new_net
+        }
+      }
+      foreach pin $members {
+        set name [lindex $pin 1]
+        set slash [string last / $name]
+        set macro [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        set iterm [$macro findITerm [string range $name [expr {$slash + 1}] end]]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      incr inserted
+    }
+  }
+  utl::info FLW 993 "Macro input nets split ahead of the diodes: $inserted buffers."
+  return $inserted
+}
+
 # Places the missing diodes and returns them as a list of
 # {kind instance pin-box}.
 proc add_input_diodes {} {

@@ -15,6 +15,7 @@ source $::env(FLOW_DIR)/global_route.tcl
 # in the timing. The repairs may move a pin onto a new net, and
 # flow/post_global_route.tcl gives such pins their diodes afterwards.
 source $::env(FLOW_DIR)/input_diodes.tcl
+split_macro_input_nets
 set added [add_input_diodes]
 source $::env(FLOW_DIR)/supplies.tcl
 detailed_placement
