@@ -127,7 +127,9 @@ export SKIP_REPORT_METRICS    = 1
 # (flow/input_diodes.tcl).
 export PRE_GLOBAL_ROUTE_TCL          = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL         = $(PROJECT_DIR)/flow/post_global_route.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
+# The antenna repair of global routing runs in flow/post_global_route.tcl,
+# with a legalization before the placement check (run D5).
+export MAX_REPAIR_ANTENNAS_ITER_GRT  =
 
 # Decap, fill and the clock tree nets go in between global and detailed
 # routing (flow/clock_route.tcl, run by the project's Makefile), which

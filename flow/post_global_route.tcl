@@ -13,6 +13,25 @@
 source $::env(FLOW_DIR)/input_diodes.tcl
 source $::env(FLOW_DIR)/padding.tcl
 
+# ------------------------------------------------------------
+# Antenna repair
+# ------------------------------------------------------------
+
+# The flow's own script checks the placement straight after its antenna
+# repair, and in run D5 one of the repair's diodes stood against a padded
+# flop, which stopped the stage. Here a legalization comes between them.
+repair_antennas -iterations 5
+global_route -start_incremental
+source $::env(FLOW_DIR)/supplies.tcl
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# ------------------------------------------------------------
+# Input diodes
+# ------------------------------------------------------------
+
 for {set round 1} {$round <= 4} {incr round} {
   global_route -start_incremental
   set added [add_input_diodes]
