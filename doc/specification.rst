@@ -754,6 +754,24 @@ installed kit at build time:
 Signals use Metal1 to Metal5, and the power grid Metal5 and TopMetal1. Each
 rule must report zero violations on the final routed database.
 
+The block adds a rule of its own for antennas. An input of a hardened block
+hides wire and gates that the router of the level above sees only as LEF
+figures, or not at all, and the kit's antenna rules count them together
+with the wire outside. Every input pin of the history macros (2,464) and
+every input port of the block (97) therefore has a diode on its net within
+50 um of the pin, and so has every cell input that an input port drives,
+for the block's own wire behind the port. Each pin needs a diode of its
+own: a net's pins and diodes must match one to one. The flow places them
+around the repairs of global routing and again after each repair on the
+routed database (``flow/input_diodes.tcl``) and checks them on the final
+database (``scripts/check_input_diodes.tcl``). On the final GDS, with the
+macros' own metal and gates, the kit's antenna deck must report no marker
+in a form that counts a diode or driver only on the layers from the one
+whose metal joins it to the gate (``scripts/check_antenna_gds.py``); the
+ratio limits are 200 for metal and 20 for vias, cumulative from Metal1.
+Releases 1.0 to 1.3 carry no such diodes; release 1.4 is the first laid
+out to this rule.
+
 The clock layer rule covers every net of ``clk`` and ``ring_clk`` that drives a
 buffer, inverter or delay cell which passes the clock on to a loaded net. A net
 that drives only the clock pins of flops, latches, clock gates and macros, or
@@ -778,9 +796,10 @@ Release 1.0 is the frozen RTL, and its RTL files stay as they are. A later
 change keeps its RTL and testbench changes as patches in ``eco/``, which the
 Makefile applies to a copy of the 1.0 sources. It is either a functional ECO
 on 1.0's routed database or laid out afresh by the flow from the patched
-sources. The Makefile lays out release 1.3, and release 1.2 as the flow
-variant of section 11; releases 1.0 and 1.1 are rebuilt at commit 6943886.
-The RTL changes are listed below.
+sources. The Makefile lays out release 1.4, which is in progress and not
+yet signed off, and release 1.2 as the flow variant of section 11; releases
+1.0 and 1.1 are rebuilt at commit 6943886, and release 1.3 at commit
+943e4d5. The changes are listed below.
 
 =======  ==========================================================
 Release  Change
@@ -791,6 +810,9 @@ Release  Change
          6.5)
 1.3      the patches of ECO 1 and the ring crossing mend (Multangular-SLDC
          Interface, sections 6 and 7), laid out afresh as run R8
+1.4      no RTL change: 1.3's sources laid out afresh with a diode at
+         every input of the history macros and of the block (section 9);
+         in progress
 =======  ==========================================================
 
 ------------------------------

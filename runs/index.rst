@@ -67,6 +67,21 @@ R7     e9042cc     GDS, sign-off       -0.089     -0.09   +0.043          0     
 R8     943e4d5     GDS, sign-off       +0.083     0.00    +0.051          0           0      1,677,895    `19-release-1.3.rst`
 1.3    943e4d5     release sign-off    +0.083     0.00    +0.051          0           0      1,677,895    `19-release-1.3.rst`
 C5     943e4d5     GDS, sign-off       +0.083     0.00    +0.051          0           0      1,677,895    `20-rebuild-1.3.rst`
+D1     de9beec     routed repairs,     n/a        n/a     n/a             0           n/a    n/a          `21-release-1.4.rst`
+                   input diodes
+                   failed (17 pins)
+D2     d9beacb     electrical          n/a        n/a     n/a             n/a         n/a    n/a          `21-release-1.4.rst`
+                   repair, 159
+                   diodes too many
+D3     ad21015     electrical          n/a        n/a     n/a             n/a         n/a    n/a          `21-release-1.4.rst`
+                   repair: fanout,
+                   routing faults
+D4     bbcf193     global route,       n/a        n/a     n/a             n/a         n/a    n/a          `21-release-1.4.rst`
+                   15 fanout
+D5     56f7f56     stopped in          n/a        n/a     n/a             n/a         n/a    n/a          `21-release-1.4.rst`
+                   global route
+                   (padding check)
+R9     d8c0e0b     global route        n/a        n/a     n/a             0           n/a    n/a          `21-release-1.4.rst`
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
@@ -97,3 +112,8 @@ global routing.
 C5 is ``make signoff`` of a clean checkout of commit ``787f4d2``, whose RTL
 patches, flow and sign-off configuration are those of ``943e4d5``, with an
 empty ``build/``. Its databases equal R8's, stage for stage.
+
+D1 to D5 and R9 are release 1.4, release 1.3's RTL laid out with the input
+diodes; each starts from the clock tree database, which equals R8's. Their
+commit is that of their flow; D3 ran in a second checkout. D1 to D4 were
+stopped once they had shown their fault, and D5 stopped itself.
