@@ -130,7 +130,8 @@ $(eval $(call stage_key,clock_repair,Routing repair,\
   $(ECO_REPAIRED)))
 $(eval $(call stage_key,timing,Routing repair,\
   $(CLOCK_REPAIRED) $(RESULTS)/5_1_grt.sdc flow/lp/extract_corners.tcl flow/lp/eco_timing.tcl \
-  flow/input_diodes.tcl flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl,\
+  flow/input_diodes.tcl flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl \
+  flow/net_names.tcl,\
   $(CLOCK_REPAIRED)))
 $(eval $(call stage_key,final,Routing,\
   $(ROUTED) $(RESULTS)/5_route.sdc,\
@@ -207,6 +208,7 @@ $(ROUTED): $(STAMPS)/timing.key
 	  LP_DRC_DB=5_6_timing.odb LP_DRC_REPORT=5_route_timing_drc.rpt LP_DRC_ROUND=$$round \
 	    $(TIMING_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LOGS)/5_6_2_drc_repair_$$round.log; \
 	done
+	NAMES_DB=5_6_timing.odb $(TIMING_OPENROAD) flow/net_names.tcl 2>&1 | tee $(LOGS)/5_6_3_net_names.log
 	mv $(RESULTS)/5_6_timing.odb $@
 
 # The final report writes 6_final.odb before it deletes the routing
