@@ -449,7 +449,7 @@ value that each lane has adopted.
 ~~~~~~~~~~~~~
 
 Each lane has five counters on the ungated clock, listed below for releases
-1.1 and 1.3. Release 1.0 also counts a file mark result (kind 1) with ``stat_ok`` = 1
+1.1, 1.3 and 1.4. Release 1.0 also counts a file mark result (kind 1) with ``stat_ok`` = 1
 in count_ok.
 
 ==========  ==================================================

@@ -796,8 +796,8 @@ Release 1.0 is the frozen RTL, and its RTL files stay as they are. A later
 change keeps its RTL and testbench changes as patches in ``eco/``, which the
 Makefile applies to a copy of the 1.0 sources. It is either a functional ECO
 on 1.0's routed database or laid out afresh by the flow from the patched
-sources. The Makefile lays out release 1.4, which is in progress and not
-yet signed off, and release 1.2 as the flow variant of section 11; releases
+sources. The Makefile lays out release 1.4, and release 1.2 as the flow
+variant of section 11; releases
 1.0 and 1.1 are rebuilt at commit 6943886, and release 1.3 at commit
 943e4d5. The changes are listed below.
 
@@ -810,9 +810,10 @@ Release  Change
          6.5)
 1.3      the patches of ECO 1 and the ring crossing mend (Multangular-SLDC
          Interface, sections 6 and 7), laid out afresh as run R8
-1.4      no RTL change: 1.3's sources laid out afresh with a diode at
-         every input of the history macros and of the block (section 9);
-         in progress
+1.4      no RTL change: 1.3's sources laid out afresh as run R9 with a
+         diode at every input of the history macros and of the block
+         (section 9); its macro clock lead misses section 5.4 in lanes 0
+         to 2
 =======  ==========================================================
 
 ------------------------------
@@ -867,6 +868,6 @@ each tap against the lane's gated registers, the registers' mean arrival and
 an estimate of its clock power; only a tree that meets them is routed. Three
 trees that meet them and still miss a power target, each a different and
 well-founded attempt, end the search; the target is then listed with its
-best figure and cause, and release 1.3 stays the current release. The scan
+best figure and cause, and release 1.4 stays the current layout. The scan
 chains are stitched again on the new placement, so 1.2 delivers its own chain
 list.

@@ -141,16 +141,116 @@ fanout violation, and the input diode check passed (farthest diode
 46.78 um from a macro pin, 40.82 um from a port pin, 31.32 um from a load
 pin).
 
-R9's detailed routing and the stages after it, its sign-off, the own
-checks and the GDS antenna check had not finished at the commit of this
-record.
+Detailed routing took 26 minutes at 8 threads and left no violation. The
+antenna repair on the routed database mended 7 nets in one round, the
+electrical repair on extracted wires changed no cell and added no diode,
+and the clock repair routed 8 of 1,476 tree nets again. The timing stage
+read +0.001 ns of setup (lane 1's parser clock gate enable, as in R6 to
+R8) and +0.036 ns of hold on its scaled extraction, and left +0.187 and
++0.053 ns after 10 cells were resized or added (no diode added); one
+round of routing repair cleared its 13 markers.
+
+The first sign-off of R9 stopped in its equivalence check: the netlist
+written from the final database did not parse, since each split buffer's
+output net bore the buffer's name (section 2). ``flow/net_names.tcl`` now
+renames such nets at the end of the timing stage (commit ``42c5278``), and
+the timing stage and the final steps ran again. Its routed database equals,
+by SHA-1, the first one with the 78 nets renamed in a scratch session, and
+the two final GDS files are equal layer by layer (KLayout, XOR of the
+merged shapes of every layer, no difference), although ``strmcmp`` lists
+their paths as cut apart differently.
+
+Then ``signoff run signoff/sldc_eco2.toml --record`` ended in 20
+minutes::
+
+   PASS  lvs          10 of 10 items passed, 936 s
+   PASS  routing      6 of 6 items passed, 1055 s
+   PASS  drc          3 of 3 items passed, 1084 s
+   PASS  ir           2 of 2 items passed, 1223 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS sldc_eco2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and renewed the ``sldc_eco2`` rows of ``runs/signoff.csv``.
+
+=====================================  ==============  ==============
+Figure                                 R8              R9
+=====================================  ==============  ==============
+setup slack, func, slow (ns)           +0.083          +0.142
+hold slack, func, fast (ns)            +0.051          +0.053
+setup slack, shift, slow (ns)          +7.600          +7.636
+hold slack, shift, fast (ns)           +0.051          +0.053
+port skew, slow (ns)                   0.363           0.360
+mean ``clk`` arrival, slow (ns)        2.924           2.909
+placed cells                           95,820          98,686
+cell area (um2)                        1,677,895       1,694,724
+utilization without fill               60.74%          61.16%
+power on the workload (mW)             132.28          132.54
+clock network power (mW)               53.36           53.57
+static IR drop, worse rail             0.32%           0.32%
+capture round trip, slow (ns)          2.106 of 10     2.099 of 10
+macro clock lead, slow (ns)            0.920 to 1.041  0.732 to 0.911
+sign-off checks passed                 29 of 29        29 of 29
+=====================================  ==============  ==============
+
+The GDS antenna check (``make check-antenna-gds``) passed on R9's GDS::
+
+   check_antenna_gds: 31 categories read, 0 markers on build/orfs/results/ihp-sg13g2/sldc/base/6_final.gds
+   check_antenna_gds: PASS
+
+It ran for 31 to 32 minutes at 4 threads, on the first GDS and again on the
+final one. On a copy of the GDS with the 2,527 diodes beside the macro
+pins deleted (``tests/strip_macro_diodes.py``, which also takes the
+diodes of the antenna repair standing there), the same check failed with
+86 markers, up to ratio 448.5::
+
+   check_antenna_gds: Ant.b_Metal2: 2 markers
+   check_antenna_gds: Ant.b_Metal3: 12 markers
+   check_antenna_gds: Ant.b_Metal4: 18 markers
+   check_antenna_gds: Ant.b_Metal5: 18 markers
+   check_antenna_gds: Ant.b_TopMetal1: 18 markers
+   check_antenna_gds: Ant.b_TopMetal2: 18 markers
+   check_antenna_gds: worst ratio 448.5
+
+The input diode check on R9's final database::
+
+   check_input_diodes: 2464 macro inputs, farthest diode 46.78 um (lane_slot\[1\].lane_unit/copy_engine/history/memory/A_BM[6]), bound 50.0 um
+   check_input_diodes:   97 input ports, farthest diode 40.82 um (port in_data[58]), bound 50.0 um
+   check_input_diodes:  103 cell inputs on input ports, farthest diode 31.32 um (hold39921/A), bound 50.0 um
+   check_input_diodes: PASS
+
+The stripped copy's markers all sit on gates inside the macros, in pairs
+of gates 1.6 um apart, 18 gates in all.
+
+The other own checks on R9 (``make -k check-rules check-utilization
+check-rail-taps check-clocks check-current check-scan-final
+check-reset-final views check-views``): the layout rules pass (0 of 1,476
+tree nets off Metal4 and Metal5, 0 of 20,128 padded cells without a free
+site, 603 reserved tracks clear), and so do rail taps (8,528 of 8,528),
+utilization (61.16%, bound 70%), current density, scan shift on all 16
+chains, the four-state reset check and the views, which were written and
+read back. The clock report at slow fails the macro clock lead::
+
+   Capture round trip: wires 1.681 ns, ring_clk skew +0.141, clk skew +0.277, 2.099 of 10.000 ns, margin 7.901 ns
+   FAULT: lane_slot\[1\].lane_unit/verifier/history/memory/A_CLK leads its lane's registers by 0.732 ns, outside 0.9 to 1.3
+
+Twelve of the sixteen macro clock pins, those of lanes 0 to 2, lead their
+lane's registers by 0.732 to 0.847 ns; lane 3's lead by 0.906 to 0.911 ns.
+Each macro's four clock pins now hang on an ``sg13g2_buf_16`` of their own
+below the lane's macro clock buffer (``split_macro_input_nets``), whose
+delay comes off the lead. The make target stops at the slow corner's
+fault, so the fast corner's clock report did not run. Sign-off's setup and
+hold at the macros pass at every corner.
 
 6  Not done
 -----------
 
-- Release 1.4 is not signed off (section 5).
-- The GDS antenna check has not run on any full-size GDS: R8's GDS was not
-  rebuilt, and no layout with the diodes has reached GDS.
-- The kit's extra DRC rules have not run on a 1.4 GDS.
-- The fanout figure of R9's global routing comes from an own session, not
-  from sign-off.
+- The macro clock lead is missed in lanes 0 to 2 (section 5). The lane's
+  macro path delay cells, chosen for the tree without the per-macro
+  buffers, were not chosen again.
+- No release run (``--release``) was made on R9, and the kit's extra DRC
+  rules have not run on its GDS.
+- No ``make signoff`` of a clean checkout has built release 1.4; R9 was
+  built stage by stage in one folder, its stages up to the clock tree from
+  an empty one, and the sign-off and own checks ran as separate commands.
+- The GDS antenna check has not run on R8's GDS.
+- The layout picture in the README is still R8's.

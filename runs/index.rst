@@ -81,7 +81,9 @@ D4     bbcf193     global route,       n/a        n/a     n/a             n/a   
 D5     56f7f56     stopped in          n/a        n/a     n/a             n/a         n/a    n/a          `21-release-1.4.rst`
                    global route
                    (padding check)
-R9     d8c0e0b     global route        n/a        n/a     n/a             0           n/a    n/a          `21-release-1.4.rst`
+R9     42c5278     GDS, sign-off       +0.142     0.00    +0.053          0           0      1,694,724    `21-release-1.4.rst`
+                   (macro lead
+                   missed)
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
@@ -116,4 +118,5 @@ empty ``build/``. Its databases equal R8's, stage for stage.
 D1 to D5 and R9 are release 1.4, release 1.3's RTL laid out with the input
 diodes; each starts from the clock tree database, which equals R8's. Their
 commit is that of their flow; D3 ran in a second checkout. D1 to D4 were
-stopped once they had shown their fault, and D5 stopped itself.
+stopped once they had shown their fault, and D5 stopped itself. R9 passed
+sign-off and missed the macro clock lead in the project's clock report.
