@@ -45,7 +45,7 @@ GDS              := $(RESULTS)/6_final.gds
 # Sources
 # ------------------------------------------------------------
 
-# The flow builds release 1.3, which is release 1.0's frozen RTL and
+# The flow builds release 1.4, whose sources are release 1.0's frozen RTL and
 # testbench with the patches of eco/ applied, in this order, to a copy in
 # $(SRC). Release 1.2's flow reads release 1.1's copy in $(ECO1_SRC).
 SRC     := $(BUILD)/src
@@ -345,7 +345,7 @@ check-mbist-faults-fault: $(MBIST_BIN)
 SIGNOFF_DIR := $(BUILD)/signoff/sldc_eco2
 OPENROAD    := openroad -no_init -no_splash -threads 4 -exit
 
-# The checks read release 1.3's database unless these name another.
+# The checks read release 1.4's database unless these name another.
 CHECK_ODB     ?= $(FINAL)
 CHECK_GDS     ?= $(GDS)
 CHECK_SDC     ?= $(RESULTS)/6_final.sdc
@@ -364,12 +364,15 @@ check-rail-taps: $(CHECK_GDS)
 	ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_rail_taps.tcl
 
 # One corner a session, with sign-off's extraction where a run has made it.
+# Both corners report before a fault at either fails the target.
 check-clocks: $(CHECK_GDS)
+	status=0; \
 	for corner in slow fast; do \
 	  spef=$$(ls $(CHECK_SIGNOFF)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
 	  CORNER=$$corner ODB=$(CHECK_ODB) SDC=$(CHECK_SDC) SPEF=$$spef \
-	    $(OPENROAD) scripts/clock_report.tcl | tee $(CHECK_OUT)/clock_report_$$corner.txt; \
-	done
+	    $(OPENROAD) scripts/clock_report.tcl | tee $(CHECK_OUT)/clock_report_$$corner.txt || status=1; \
+	done; \
+	exit $$status
 
 # Reads the supply currents of the last sign-off run.
 check-current: $(CHECK_GDS)
@@ -427,7 +430,7 @@ VIEW_INPUTS = ODB=$(VIEW_ODB) GDS=$(VIEW_GDS) SPEF_SLOW=$(VIEW_SPEF_SLOW) SPEF_F
 
 .PHONY: views check-views view-set check-view-set check-views-fault
 
-# make views writes release 1.3's views to build/views, and check-views
+# make views writes release 1.4's views to build/views, and check-views
 # reads them back.
 views:
 	$(MAKE) view-set
@@ -457,7 +460,7 @@ check-views-fault:
 
 .PHONY: signoff
 
-# Release 1.3 from this checkout to GDS, the sign-off command, then the
+# Release 1.4 from this checkout to GDS, the sign-off command, then the
 # project's own checks and the views. Every step runs even when one
 # before it fails, so that one run reports all of them. RECORD=--record
 # renews runs/signoff.csv after a change that moves the figures. Release
@@ -537,7 +540,7 @@ $(ECO1_RESULTS)/1_synth.odb: $(STAMPS)/eco1_synth.key
 
 # Release 1.1's layout was release 1.0's final database changed by
 # eco/instances.tcl, eco/cones.py, eco/eco1.tcl and flow/clock_repair.tcl.
-# Release 1.3 is laid out afresh, so those scripts and
+# Release 1.4 is laid out afresh, so those scripts and
 # eco/frozen_except.py run only at commit 6943886, release 1.1.
 
 # ------------------------------------------------------------

@@ -218,11 +218,16 @@ foreach sink $sinks {
 # Lane roots and the macro lead
 # ------------------------------------------------------------
 
-# The lane gate's output feeds a root buffer for the macros' long wires
-# and, beside it, a buffer for the registers' own tree, so the macros are
-# clocked ahead of the registers and hold is met at the macro inputs. A
-# short delay cell ahead of the macro root trims the lead into its range.
-set lead_master [$db findMaster sg13g2_dlygate4sd1_1]
+# The lane gate's output feeds a lead buffer ahead of the macros' root
+# buffers and, beside it, a buffer for the registers' own tree, so the
+# macros are clocked ahead of the registers by the depth of that tree and
+# hold is met at the macro inputs. Each history macro has a root buffer
+# and a clock net of its own: its four clock pins and the diode that
+# each of them gets before global routing (flow/input_diodes.tcl) make
+# eight loads, the Liberty fanout limit. The lead buffer drives the two
+# roots; an sg13g2_buf_4 there sets the lead near the middle of its range
+# (Specification, section 5.4), where a delay cell would leave it below.
+set lead_master [$db findMaster sg13g2_buf_4]
 set gated_nets {}
 set lane_roots {}
 foreach inst [$block getInsts] {
@@ -245,20 +250,27 @@ foreach inst [$block getInsts] {
   }
 
   lassign [$inst getLocation] gate_x gate_y
-  set name      [$gclk getName]
-  set macro_net [::trunk_net ${name}_macros]
-  set leaf_net  [::trunk_net ${name}_registers]
+  set name     [$gclk getName]
+  set leaf_net [::trunk_net ${name}_registers]
+  set lead_net [::trunk_net ${name}_lead]
+  # the macros by the unit that holds them (copy_engine, verifier)
+  set by_unit [dict create]
   foreach pin $macro_pins {
-    $pin disconnect
-    $pin connect $macro_net
+    dict lappend by_unit [lindex [split [[$pin getInst] getName] /] end-2] $pin
+  }
+  dict for {unit pins} $by_unit {
+    set macro_net [::trunk_net ${name}_${unit}_macros]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $macro_net
+    }
+    ::trunk_buffer ${name}_${unit}_root_buffer $trunk_master $gate_x $gate_y $lead_net $macro_net
   }
   foreach load $others {
     $load disconnect
     $load connect $leaf_net
   }
-  set lead_net [::trunk_net ${name}_lead]
-  ::trunk_buffer ${name}_lead_delay $lead_master $gate_x $gate_y $gclk $lead_net
-  ::trunk_buffer ${name}_root_buffer $trunk_master $gate_x $gate_y $lead_net $macro_net
+  ::trunk_buffer ${name}_lead_buffer $lead_master $gate_x $gate_y $gclk $lead_net
   ::trunk_buffer ${name}_delay_buffer $delay_master $gate_x $gate_y $gclk $leaf_net
   lappend gated_nets $leaf_net
   lappend lane_roots $name

@@ -123,18 +123,18 @@ proc input_diode_pins {block diode} {
 # split first: each group of up to four of their macro pins, in order
 # along the macro edge, moves behind a buffer of its own placed in line
 # with them just past the keep-out, so that the buffer's net holds the
-# pins and, later, their diodes. On a clock net (the lane's macro clock,
-# eight clock pins on two macros) the groups are the macros, behind an
-# sg13g2_buf_16 each, which adds one buffer stage to the macro clock
-# lead. Returns the number of buffers inserted.
+# pins and, later, their diodes. A clock net is never split, since a
+# buffer there would delay the macro clock and take from its lead: the
+# clock trunk gives each macro a clock net of its own, with four clock
+# pins (flow/clock_trunk.tcl), and a macro clock net over the limit stops
+# the flow. Returns the number of buffers inserted.
 proc split_macro_input_nets {} {
   set block  [ord::get_db_block]
   set db     [ord::get_db]
   set diode  [$db findMaster sg13g2_antennanp]
-  set signal_buffer [$db findMaster sg13g2_buf_2]
-  set clock_buffer  [$db findMaster sg13g2_buf_16]
-  if {$signal_buffer eq "NULL" || $clock_buffer eq "NULL"} {
-    utl::error FLW 992 "The buffer cells sg13g2_buf_2 and sg13g2_buf_16 are not loaded."
+  set master [$db findMaster sg13g2_buf_2]
+  if {$master eq "NULL"} {
+    utl::error FLW 992 "The buffer cell sg13g2_buf_2 is not loaded."
   }
   set limit 8
   set inserted 0
@@ -155,23 +155,16 @@ proc split_macro_input_nets {} {
     }
     if {[llength $macro_pins] == 0 || $loads + [llength $macro_pins] <= $limit} continue
 
-    # groups of pins, by macro on a clock net, by four along the edge
-    # otherwise
-    set groups {}
     if {[$net getSigType] eq "CLOCK"} {
-      set master $clock_buffer
-      set by_macro [dict create]
-      foreach pin $macro_pins {
-        set macro [string range [lindex $pin 1] 0 [expr {[string last / [lindex $pin 1]] - 1}]]
-        dict lappend by_macro $macro $pin
-      }
-      set groups [dict values $by_macro]
-    } else {
-      set master $signal_buffer
-      set sorted [lsort -integer -index 3 $macro_pins]
-      for {set first 0} {$first < [llength $sorted]} {incr first 4} {
-        lappend groups [lrange $sorted $first [expr {$first + 3}]]
-      }
+      utl::error FLW 996 "Macro clock net $net_name has $loads loads and [llength $macro_pins] macro pins\
+        to give a diode, over the fanout limit of $limit."
+    }
+
+    # groups of four pins along the edge
+    set groups {}
+    set sorted [lsort -integer -index 3 $macro_pins]
+    for {set first 0} {$first < [llength $sorted]} {incr first 4} {
+      lappend groups [lrange $sorted $first [expr {$first + 3}]]
     }
 
     foreach members $groups {

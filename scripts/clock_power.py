@@ -25,7 +25,7 @@ RULES = [
     ("trunk",            "name", r"^clk_lane_\d+(_gates)?_buffer$"),
     ("tap buffer",       "name", r"^clk_tap_\d+_[a-z]+(_gates)?_buffer$"),
     ("tap delay",        "name", r"^clk_tap_\d+_[a-z]+_delay_\d+$"),
-    ("lane macro root",  "name", r"_(lead_delay|root_buffer|delay_buffer)$"),
+    ("lane macro root",  "name", r"_(lead_buffer|root_buffer|delay_buffer)$"),
     ("tree",             "name", r"(^|/)clkbuf_"),
     ("tree",             "name", r"(^|/)delaybuf_\d+_$"),
 ]

@@ -15,9 +15,8 @@
 #                  tap's free-running registers on the lane's gated ones
 #   tap gates      the buffer after a tap's first delay cell, which sets
 #                  the registers of the tap's gates on the lane's
-#   macro lead     the cell ahead of a lane's macro root and the root
-#                  itself, chosen as a pair, which trim the macros' lead on
-#                  the lane's registers
+#   macro lead     the cell ahead of a lane's two macro roots, which trims
+#                  the macros' lead on the lane's registers
 # LP_ARRIVAL_GOAL is the registers' mean clock arrival that sign-off's
 # port budgets count from, in ns at the slow corner with wires estimated
 # from placement. The lanes' gated registers are first set on it, and
@@ -35,7 +34,6 @@ set chain_choices {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2
 set gate_choices  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set tap_choices   {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set lead_choices  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set macro_choices {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc ::set_master {name master} {
   set inst [[ord::get_db_block] findInst $name]
@@ -58,25 +56,6 @@ proc ::choose_master {name choices figure goal} {
     }
   }
   ::set_master $name $best
-  return $best
-}
-
-# The same for two cells in series, over every pair of their choices.
-proc ::choose_pair {first first_choices second second_choices figure goal} {
-  set best ""
-  foreach master $first_choices {
-    ::set_master $first $master
-    foreach other $second_choices {
-      ::set_master $second $other
-      set error [expr {abs([{*}$figure] - $goal)}]
-      if {$best eq "" || $error < $best_error} {
-        set best [list $master $other]
-        set best_error $error
-      }
-    }
-  }
-  ::set_master $first [lindex $best 0]
-  ::set_master $second [lindex $best 1]
   return $best
 }
 
@@ -143,9 +122,9 @@ foreach pass {1 2} {
 
     set registers [::group_mean $groups [list gated_$lane tap_${lane}_west tap_${lane}_east \
       tap_gates_${lane}_west tap_gates_${lane}_east]]
-    set chosen [::choose_pair ${prefix}_lead_delay $lead_choices ${prefix}_root_buffer $macro_choices \
+    set chosen [::choose_master ${prefix}_lead_buffer $lead_choices \
       [list ::lead $groups $lane $registers] $lead_goal]
-    utl::info FLW 965 [format "Pass %d, lane %d macro lead and root: %s, %.3f ns" $pass $lane $chosen \
+    utl::info FLW 965 [format "Pass %d, lane %d macro lead: %s, %.3f ns" $pass $lane $chosen \
       [::lead $groups $lane $registers]]
   }
 }
