@@ -35,6 +35,7 @@ DETAIL_ROUTED    := $(RESULTS)/5_2_route.odb
 ANTENNA_REPAIRED := $(RESULTS)/5_3_fillcell.odb
 ECO_REPAIRED     := $(RESULTS)/5_4_eco.odb
 CLOCK_REPAIRED   := $(RESULTS)/5_5_clock_repair.odb
+TIMED            := $(RESULTS)/5_6_timing.odb
 ROUTED           := $(RESULTS)/5_route.odb
 FINAL            := $(RESULTS)/6_final.odb
 GDS              := $(RESULTS)/6_final.gds
@@ -133,6 +134,9 @@ $(eval $(call stage_key,timing,Routing repair,\
   flow/input_diodes.tcl flow/lp/drc_repair.tcl flow/global_route.tcl flow/padding.tcl flow/supplies.tcl \
   flow/net_names.tcl,\
   $(CLOCK_REPAIRED)))
+$(eval $(call stage_key,clock_layers,Routing repair,\
+  $(TIMED) flow/clock_repair.tcl flow/tree_nets.tcl,\
+  $(TIMED)))
 $(eval $(call stage_key,final,Routing,\
   $(ROUTED) $(RESULTS)/5_route.sdc,\
   $(ROUTED)))
@@ -198,7 +202,7 @@ $(CLOCK_REPAIRED): $(STAMPS)/clock_repair.key
 # at global routing works on estimated wires, and in runs R6 and R7 one
 # clock gate enable read 0.08 to 0.09 ns short at sign-off where that
 # repair saw it met.
-$(ROUTED): $(STAMPS)/timing.key
+$(TIMED): $(STAMPS)/timing.key
 	cp $(CLOCK_REPAIRED) $(RESULTS)/5_6_timing.odb
 	LP_EXTRACT_DB=5_6_timing.odb $(TIMING_OPENROAD) flow/lp/extract_corners.tcl 2>&1 | tee $(LOGS)/5_6_extract.log
 	LP_TIMING_DB=5_6_timing.odb LP_TIMING_SDC=$(RESULTS)/5_1_grt.sdc LP_TIMING_REPORT=5_route_timing_drc.rpt \
@@ -209,7 +213,15 @@ $(ROUTED): $(STAMPS)/timing.key
 	    $(TIMING_OPENROAD) flow/lp/drc_repair.tcl 2>&1 | tee $(LOGS)/5_6_2_drc_repair_$$round.log; \
 	done
 	NAMES_DB=5_6_timing.odb $(TIMING_OPENROAD) flow/net_names.tcl 2>&1 | tee $(LOGS)/5_6_3_net_names.log
-	mv $(RESULTS)/5_6_timing.odb $@
+
+# The routing repair rounds of the timing stage can move tree nets off
+# Metal4 and Metal5 too (3 nets in runs R10 and R11), so the clock repair
+# runs once more on its result, in a session of its own.
+$(ROUTED): $(STAMPS)/clock_layers.key
+	CLOCK_REPAIR_IN=5_6_timing.odb CLOCK_REPAIR_OUT=5_7_clock_layers.odb CLOCK_REPAIR_REPORT=5_7_clock_layers_drc.rpt \
+	  FLOW_DIR=flow RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  openroad -no_init -no_splash -threads 8 -exit flow/clock_repair.tcl 2>&1 | tee $(LOGS)/5_7_clock_layers.log
+	mv $(RESULTS)/5_7_clock_layers.odb $@
 
 # The final report writes 6_final.odb before it deletes the routing
 # obstructions, so the reserved Metal5 tracks stay in the database.

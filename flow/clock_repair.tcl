@@ -3,11 +3,23 @@
 # Tree nets that routing moved off Metal4 and Metal5
 # ============================================================
 
-# A session of its own after the antenna and electrical repairs. Their
-# detailed routing rips up a few tree nets where it clears violations,
-# and route them again with Metal2 and Metal3 in reach. Those nets lose
-# their wires here and are routed once more alone on Metal4 and Metal5.
-read_db $::env(RESULTS_DIR)/5_4_eco.odb
+# A session of its own after the antenna and electrical repairs, and
+# again after the timing repair. Their detailed routing rips up a few
+# tree nets where it clears violations, and route them again with Metal2
+# and Metal3 in reach. Those nets lose their wires here and are routed
+# once more alone on Metal4 and Metal5. CLOCK_REPAIR_IN and
+# CLOCK_REPAIR_OUT name the databases in RESULTS_DIR and
+# CLOCK_REPAIR_REPORT the router's report in REPORTS_DIR; unset, they are
+# those of the first pass.
+set repair_in     5_4_eco.odb
+set repair_out    5_route.odb
+set repair_report 5_route_clock_repair_drc.rpt
+foreach {name variable} {CLOCK_REPAIR_IN repair_in CLOCK_REPAIR_OUT repair_out CLOCK_REPAIR_REPORT repair_report} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
+read_db $::env(RESULTS_DIR)/$repair_in
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/tree_nets.tcl
 
@@ -95,7 +107,7 @@ if {[llength $offending] > 0} {
   }
 
   set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
-  detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/5_route_clock_repair_drc.rpt
+  detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/$repair_report
 
   foreach guide $saved_guides {
     lassign $guide net layer via_layer box congested on_term jumper
@@ -116,4 +128,4 @@ if {[llength $offending] > 0} {
   }
 }
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/$repair_out
