@@ -202,15 +202,19 @@ No.  Failing case                                        Severity    Fix        
 ===  ==================================================  ==========  ================================================  ========================================
 
 Row 28 ran on the 1.1 GDS (run E4) and on the 1.3 GDS (run R8), with no
-marker. Its runs on a 1.2 GDS and on the GDS of release 1.4 (run R9) are
-open. Runs C1 to C4
+marker, and on the GDS of run R11, which differs from that of release 1.4's
+layout of record, run R12, in the routes of its second clock pass, with no
+marker; its run on R12's GDS had not finished at this writing. Its run on a 1.2 GDS is open. Runs C1 to C4
 (runs/16-release-1.2.rst to runs/18-release-1.2.rst) were each stopped
 before a 1.2 sign-off. Since release 1.3, ``make signoff`` builds only the
-current release, and row 30 ran for release 1.3 as run C5
+current release. Row 30 ran for release 1.3 as run C5
 (runs/20-rebuild-1.3.rst): from a clean checkout with an empty ``build/``,
 it rebuilt release 1.3's databases equal to run R8's and passed sign-off
-and every own check. It has not run for release 1.4, whose run R9 was
-built stage by stage in one folder (runs/21-release-1.4.rst).
+and every own check. For release 1.4 it ran as run R11
+(runs/22-release-1.4.rst), which passed sign-off and failed the clock
+layer rule on three tree nets; the layout of record, run R12, is R11's
+folder run on from the timing stage with the second clock pass, and no
+clean checkout has built that flow.
 
 --------------------------------------------
 5  Findings on the register ring crossings

@@ -22,11 +22,10 @@ counter (section 14). Pins, outline, clock tree, supply and scan are the same
 in both, and every figure below holds for both releases unless section 14
 gives another one. Release 1.3, run R8, mends the register ring's crossings
 and is laid out afresh by the same flow and scripts (section 15). Release
-1.4, run R9, is release 1.3's RTL laid out afresh with a diode at every
-input of the history macros and of the block (section 16); its macro clock
-lead misses the Specification's window in three lanes, with sign-off's
-timing met. The pins, outline and supply grid of 1.3 and 1.4 are those of
-1.0, and sections 15 and 16 give the figures that differ. Release 1.3's
+1.4, run R12, is release 1.3's RTL laid out afresh with a diode at every
+input of the history macros and of the block (section 16). The pins,
+outline and supply grid of 1.3 and 1.4 are those of 1.0, and sections 15
+and 16 give the figures that differ. Release 1.3's
 GDS breaks the kit's antenna limit at four history macro inputs, which
 release 1.4 mends.
 
@@ -766,7 +765,7 @@ reference registers for the port budgets.
 ---------------------
 
 Release 1.4 is release 1.3's RTL, testbench and constraints, unchanged,
-laid out afresh by the flow as run R9 with a diode (``sg13g2_antennanp``)
+laid out afresh by the flow as run R12 with a diode (``sg13g2_antennanp``)
 of its own at every input of the history macros and of the block
 (Multangular-SLDC Specification, section 9). Its port behaviour is 1.3's.
 For the chip:
@@ -774,37 +773,36 @@ For the chip:
 - Every input port has a diode on its net within 50 um of its pin, and
   every cell input that the port drives has one beside it, so that the
   chip's wire on the pin is joined to a diode on the block's side
-  whatever the chip routes. The farthest in R9 stands 40.82 um from its
+  whatever the chip routes. The farthest in R12 stands 40.82 um from its
   port pin. The abstract still carries no antenna figures (section 10).
-- On R9's GDS, with the history macros' own metal and gates, the kit's
+- On R12's GDS, with the history macros' own metal and gates, the kit's
   antenna deck reports no marker in a form that counts a diode or driver
   only from the metal that joins it.
-- Each group of up to four history macro pins on a net that would pass the
-  fanout limit with its diodes hangs on a buffer of its own, and each
-  history macro's clock pins on an ``sg13g2_buf_16`` of their own below the
-  lane's macro clock buffer. That stage comes off the macro clock lead,
-  0.732 to 0.911 ns at slow, below the Specification's 0.9 ns in lanes 0
-  to 2; sign-off's setup and hold at the macros pass at every corner.
+- Each history macro takes its clock from a root buffer of its own behind
+  the lane's lead buffer (Specification, section 8.6), and leads its lane's
+  registers by 1.033 to 1.194 ns at slow. Each group of up to four history macro
+  pins on a signal net that would pass the fanout limit with its diodes
+  hangs on a buffer of its own.
 
 Pins, outline and supply grid are laid by the same scripts and settings as
-in release 1.0. The clock tree, scan chains and every cell's
-place are new. The figures that moved are listed below for run R9, from
-its sign-off and the clock report.
+in release 1.0. The clock tree, scan chains and every cell's place are new.
+The figures that moved are listed below for run R12, from its sign-off and
+the clock report.
 
 ==============================  ==============  ==============
-Figure                          1.3 (R8)        1.4 (R9)
+Figure                          1.3 (R8)        1.4 (R12)
 ==============================  ==============  ==============
-setup slack, slow (ns)          +0.083          +0.142
-hold slack, fast (ns)           +0.051          +0.053
-largest port skew, slow (ns)    0.363           0.360
-mean ``clk`` arrival, slow      2.924           2.909
-macro clock lead, slow (ns)     0.92 to 1.04    0.73 to 0.91
-placed cells                    95,820          98,686
-power on the workload (mW)      132.28          132.54
+setup slack, slow (ns)          +0.083          +0.163
+hold slack, fast (ns)           +0.051          +0.050
+largest port skew, slow (ns)    0.363           0.394
+mean ``clk`` arrival, slow      2.924           2.879
+macro clock lead, slow (ns)     0.92 to 1.04    1.03 to 1.19
+placed cells                    95,820          98,439
+power on the workload (mW)      132.28          132.35
 ==============================  ==============  ==============
 
 The scan chains keep 16 chains, chain 8 holding the 374 ``ring_clk`` flops
-between its two lockup latches, in the order of R9's placement. A chip
+between its two lockup latches, in the order of R12's placement. A chip
 that takes release 1.4 uses its own views, which ``make views`` writes
-from R9's final database and sign-off parasitics to ``build/views``, and
+from R12's final database and sign-off parasitics to ``build/views``, and
 generates its test patterns again from the delivered chain list.

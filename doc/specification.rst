@@ -706,15 +706,19 @@ buffer between the two delay cells. A delay cell drives nothing but short
 wires to the cells beside it, because a long wire on its output slows it by
 about a nanosecond at slow.
 
-The lane's datapath gate drives a short delay cell (``sg13g2_dlygate4sd1_1``)
-and a root buffer for the two history macros, and beside them a buffer for the
-tree of the lane's registers. The macros are therefore clocked ahead of the
-registers by the depth of that tree, which gives the lead of section 5.4. The
-tree builder grows a tree below each tap, each gated net and ``ring_clk``, with
-clusters of at most 8 sinks, and leaves the trunk and the macro nets as they
-are. Where the builder leaves a register or gate on a net that also drives its
-buffers, the flow moves those sinks behind a buffer of their own, so that every
-net above the last level drives buffers, inverters or delay cells only.
+The lane's datapath gate drives a lead buffer (``sg13g2_buf_4``) and, beside
+it, a buffer for the tree of the lane's registers. The lead buffer drives a
+root buffer for each of the two history macros, and each root drives only its
+macro's four clock pins, so that with the diode at each pin (section 9) the
+net stays within the fanout limit of 8. The macros are therefore clocked ahead
+of the registers by the depth of that tree, which gives the lead of section
+5.4. The tree builder grows a tree below each tap, each gated net and
+``ring_clk``, with clusters of at most 8 sinks, and leaves the trunk and the
+macro nets as they are. Where the builder leaves a register or gate on a net
+that also drives its buffers, the flow moves those sinks behind a buffer of
+their own, so that every net above the last level drives buffers, inverters or
+delay cells only. Releases 1.0 to 1.3 clock both macros of a lane from one
+root buffer behind a delay cell (``sg13g2_dlygate4sd1_1``).
 
 The nets above the last level are routed in a pass of their own ahead of the
 signal nets, with the router's layers narrowed to Metal4 and Metal5, so that
@@ -810,10 +814,10 @@ Release  Change
          6.5)
 1.3      the patches of ECO 1 and the ring crossing mend (Multangular-SLDC
          Interface, sections 6 and 7), laid out afresh as run R8
-1.4      no RTL change: 1.3's sources laid out afresh as run R9 with a
+1.4      no RTL change: 1.3's sources laid out afresh as run R12 with a
          diode at every input of the history macros and of the block
-         (section 9); its macro clock lead misses section 5.4 in lanes 0
-         to 2
+         (section 9), and with a root buffer of its own for each history
+         macro's clock (section 8.6)
 =======  ==========================================================
 
 ------------------------------

@@ -84,6 +84,13 @@ D5     56f7f56     stopped in          n/a        n/a     n/a             n/a   
 R9     42c5278     GDS, sign-off       +0.142     0.00    +0.053          0           0      1,694,724    `21-release-1.4.rst`
                    (macro lead
                    missed)
+R10    ff87f6a     GDS, sign-off       +0.163     0.00    +0.050          0           0      1,691,240    `22-release-1.4.rst`
+                   failed (2 opens)
+R11    8292499     GDS, sign-off       +0.163     0.00    +0.050          0           0      1,691,240    `22-release-1.4.rst`
+                   (clock layer
+                   rule failed)
+R12    754de67     GDS, sign-off       +0.163     0.00    +0.050          0           0      1,691,240    `22-release-1.4.rst`
+1.4    754de67     release sign-off    +0.163     0.00    +0.050          0           0      1,691,240    `22-release-1.4.rst`
 =====  ==========  ==================  =========  ======  ==============  ==========  =====  ===========  =============================
 
 The overflow of P2 and P4 is the global placer's routability estimate (share
@@ -120,3 +127,11 @@ diodes; each starts from the clock tree database, which equals R8's. Their
 commit is that of their flow; D3 ran in a second checkout. D1 to D4 were
 stopped once they had shown their fault, and D5 stopped itself. R9 passed
 sign-off and missed the macro clock lead in the project's clock report.
+
+R10 to R12 are release 1.4 with a clock root for each history macro. R10
+and R11 are each ``make signoff`` of a clean checkout of its commit with an
+empty ``build/``. R10 failed sign-off on two nets that the antenna repair's
+legalization left open; R11 passed sign-off and failed the project's clock
+layer rule on three tree nets. R12 is R11's folder run on from the timing
+stage with a second clock pass; it is the signed-off layout of release
+1.4.
