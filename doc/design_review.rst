@@ -201,10 +201,8 @@ No.  Failing case                                        Severity    Fix        
                                                                      database.
 ===  ==================================================  ==========  ================================================  ========================================
 
-Row 28 ran on the 1.1 GDS (run E4) and on the 1.3 GDS (run R8), with no
-marker, and on the GDS of run R11, which differs from that of release 1.4's
-layout of record, run R12, in the routes of its second clock pass, with no
-marker; its run on R12's GDS had not finished at this writing. Its run on a 1.2 GDS is open. Runs C1 to C4
+Row 28 ran on the 1.1 GDS (run E4), on the 1.3 GDS (run R8) and on the 1.4
+GDS (run R12), with no marker. Its run on a 1.2 GDS is open. Runs C1 to C4
 (runs/16-release-1.2.rst to runs/18-release-1.2.rst) were each stopped
 before a 1.2 sign-off. Since release 1.3, ``make signoff`` builds only the
 current release. Row 30 ran for release 1.3 as run C5

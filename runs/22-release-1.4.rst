@@ -243,8 +243,13 @@ final steps were being made: the run started on R11's GDS at 18:39 and
 passed after 76 minutes (862 rules, no marker), but R12's final steps wrote
 a new GDS and database during it, and its report lists the hashes of those
 files, taken at its end. It therefore stands for R11's GDS only.
-A second run on R12's GDS started at 20:00 from the checkout of commit
-``a35c4c1`` and had not finished when this record was written.
+A second run on R12's GDS, from the checkout of commit ``a35c4c1`` with
+nothing else writing to the build folder, ran the same 862 rules and found
+no marker; its report lists the hashes of R12's GDS and database::
+
+   PASS  drc          3 of 3 items passed, 4509 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
 
 7  Not done
 -----------
